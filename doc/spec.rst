@@ -1,0 +1,363 @@
+pusch_rx specification
+======================
+
+pusch_rx is the LTE-M PUSCH receive engine of the baseband SoC, a hard macro in
+ASAP7 closed at 1.125 GHz. It takes frequency-domain resource elements from the
+front-end FFT, estimates the channel on the two DMRS symbols of each subframe,
+combines four antennas into per-element numerators and per-subcarrier
+denominators, and accumulates both in SRAM across repetitions. On command it
+drains a slot through MMSE normalization, an IDFT of 12 to 72 points and a QPSK
+or 16QAM demapper to the decoder. Four context slots share the datapath, and a
+slot's memory image can be swapped through the context port while the others
+run.
+
+The ports, registers and commands are in the interface document. This document
+gives the units, the arithmetic, the memories, the schedules, and the floorplan
+and clocking.
+
+Units
+-----
+
+===================  =======================================  =====================================================
+Unit                 Modules                                  Job
+===================  =======================================  =====================================================
+input path           ``elem_align``, ``chan_est``,            skid buffer, tag checks, allocation window, lane split;
+                     ``combiner``                             least-squares estimate and filter; combining and
+                                                              accumulation
+drain                ``drain``, ``recip``, ``idft``,          symbol reads, reciprocal, normalizing multiply, IDFT,
+                     ``demap``                                demapping, output delay line, LLR register
+slot memories        ``slot_mem`` (4)                         two SRAMs per slot with input and output registers,
+                                                              owner select
+context port         ``ctx_port``                             LOAD, STORE and SWAP, framing check, store FIFO
+register port        ``cfg_port``, ``cfg_regs``               clk_cfg front end, handshake crossing, registers,
+                                                              slot states and commands
+wrappers             ``sram_sp_256x128``, ``clk_gate``,       the only modules that instantiate kit cells or macros
+                     ``sync_2ff``, ``rst_sync``
+===================  =======================================  =====================================================
+
+The lane count ``LANES`` (L) is the number of antenna samples the input path
+handles per cycle. It is 1 or 2. At 4 a DMRS element would need 2.25 accesses
+of the single-port estimate memory per element slot of one cycle, so the
+element rate of 4 / L could not be met.
+
+Arithmetic
+----------
+
+All values are two's complement integers unless called unsigned. Two
+operations appear at every narrowing:
+
+* ``rnd(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)`` for s of 1 or more, and ``x``
+  for s = 0 (round half up).
+* ``sat(x, n)`` clamps x to [-2^(n-1), 2^(n-1) - 1]; ``satu(x, n)`` clamps to
+  [0, 2^n - 1].
+
+Complex values are handled as I and Q, and every rounding and saturation acts
+on each part alone. A complex product (a + jb)(c + jd) is ac - bd + j(ad + bc),
+exact. Sums are exact until the rounding named.
+
+Allocation
+~~~~~~~~~~
+
+A slot's allocation is nprb PRBs (M = 12 x nprb subcarriers). On hop h it
+starts at PRB ``start[h]`` of the narrowband. A beat of subcarrier c lies in the
+allocation when 12 x start[h] <= c < 12 x start[h] + M, and its position is
+p = c - 12 x start[h]. All memory addresses below use p.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+For DMRS symbol u (0 or 1), position p and antenna a, with y the received
+sample and g the conjugate DMRS value of the context for (u, p):
+
+  LS = sat(rnd(y x g, 15), 16)
+
+The estimate h of hop h, position p, antenna a is updated once per repetition
+by two read-modify-writes of the same word. With k the slot's filter k, or 0
+when the hop is fresh:
+
+  symbol 0:  h1 = sat(h0 - rnd(h0, k) + rnd(LS0, k + 1), 16)
+
+  symbol 1:  h2 = sat(h1 + rnd(LS1, k + 1), 16)
+
+When the hop is fresh, h0 is taken as zero (the memory word is not used), so
+h1 = sat(rnd(LS0, 1), 16). This is h + (LS - h) x 2^-k with LS the mean of the
+two DMRS symbols, rounded in two steps.
+
+Combining
+~~~~~~~~~
+
+For data symbol d (tag symbol d + 2) and position p, with h the estimates of
+the subframe's hop after both DMRS updates:
+
+  S = sum over a of conj(h_a) x y_a
+
+  D = sum over a of (I(h_a)^2 + Q(h_a)^2)     (unsigned)
+
+The slot's numerator shift is nshift = ceil(log2(R)) for repetition count R
+(0 for R = 1, 12 for R above 2,048). The contributions and the accumulation are
+
+  c = sat(rnd(S, 16 + nshift), 16)             numerator[d][p] = c, or sat(old + c, 16)
+
+  q = satu(rnd(D, 1 + nshift), 32)             denominator[p] = q, or satu(old + q, 32)
+
+taking the first form while the accumulators are fresh. Denominators are
+accumulated during data symbol 0 only.
+
+Normalization
+~~~~~~~~~~~~~
+
+For each data symbol d and position p, with N the slot's noise term:
+
+  v = satu(denominator[p] + N, 32), and 1 where that is 0
+
+  e = floor(log2(v)), from 0 to 31
+
+  m = v >> (e - 15) when e >= 15, else v << (15 - e), so that 2^15 <= m < 2^16 (truncating)
+
+  r = floor((2^31 - 1) / m), unsigned, from 32,768 to 65,535
+
+  X[p] = sat(rnd(numerator[d][p] x r, e + 3), 16)
+
+X is the numerator over the denominator, scaled by 2^13.
+
+IDFT
+~~~~
+
+Each data symbol's M values X[0..M-1] are transformed by an M-point inverse DFT
+in two stages, with M = 12P. The twiddle factors come from a quarter-wave
+cosine table of 181 entries:
+
+  C(i) = floor(32767 x cos(pi i / 360) + 0.5), for i from 0 to 180
+
+and the other quadrants follow by symmetry, so that the table has no rounding
+asymmetry. For any integer i, let j = i mod 720, then j = 720 - j if j > 360;
+cosw(i) is C(j) for j <= 180 and -C(360 - j) otherwise. Then
+
+  W(i) = cosw(i) + j cosw(i - 180)
+
+which is 32767 x exp(j 2 pi i / 720), rounded. The table is generated by
+``model/tables.py``, which also writes the RTL's copy, so both use the same
+integers (C(60) = 28377, C(120) = 16384). The first stage is a P-point DFT with the twiddle
+factors folded in. For n1 from 0 to P - 1 and k2 from 0 to 11:
+
+  A = sum over k1 from 0 to P - 1 of X[12 k1 + k2] x W((n1 x (12 k1 + k2) mod M) x 60 / P)
+
+  t[n1][k2] = sat(rnd(A, 15 + s1), 16), with s1 = 0 for P of 1 or 2, else 1
+
+The second stage is a 12-point DFT over each column n1. For n2 from 0 to 11:
+
+  B = sum over k2 from 0 to 11 of t[n1][k2] x W(60 x (n2 x k2 mod 12))
+
+  z[n1 + P x n2] = sat(rnd(B, 17), 16)
+
+Any hardware arrangement that forms these exact sums before the one rounding of
+each stage is bit-exact; a factored 12-point transform with its own roundings
+is not.
+
+Demapping
+~~~~~~~~~
+
+For each output z = zi + j zq, with the slot's threshold T and LLR shift s:
+
+* QPSK: llr0 = sat(rnd(zi, s), 6), llr1 = sat(rnd(zq, s), 6), llr2 = llr3 = 0.
+* 16QAM, for u = zi and u = zq in turn: the sign bit is
+  a(u) = u when |u| < T, 2u - T when u >= T and 2u + T when u <= -T; the
+  magnitude bit is b(u) = T - |u|. Then llr0 = sat(rnd(a(zi), s), 6),
+  llr1 = sat(rnd(a(zq), s), 6), llr2 = sat(rnd(b(zi), s), 6) and
+  llr3 = sat(rnd(b(zq), s), 6).
+
+These are the exact max-log ratios of LTE's 16QAM mapping, in which b0 and b1
+give the signs of I and Q and b2 and b3 choose the inner or outer level,
+divided by a common factor.
+
+Memories
+--------
+
+Each slot s owns two SRAMs of 256 words of 128 bits: the numerator memory
+``u_slot_s.u_num`` and the estimate memory ``u_slot_s.u_est``. Lane l of a word
+is bits 32l + 31 to 32l. A complex lane holds I in its low half and Q in its
+high half.
+
+==========  ==========  ===================================================================
+Memory      Words       Contents
+==========  ==========  ===================================================================
+numerator   0 to 215    numerator[d][p] at word 18d + p / 4, lane p mod 4
+numerator   216 to 233  denominator[p] at word 216 + p / 4, lane p mod 4, unsigned 32 bits
+estimate    0 to 143    h of hop h, position p at word 72h + p, lane a for antenna a
+estimate    144 to 179  conjugate DMRS of symbol u, position p at word 144 + 18u + p / 4,
+                        lane p mod 4
+==========  ==========  ===================================================================
+
+Words 234 to 255 of the numerator memory and 180 to 255 of the estimate memory
+are not used. The macro has no write mask, so every update is a read-modify-write
+of a whole word.
+
+A slot is in one state at a time, and its state names the owner of its
+memories: IDLE owns nothing, ACTIVE gives both to the input path, DRAINING gives
+the numerator memory to the drain, and CONTEXT gives both to the context port.
+Since no memory ever has two clients, there is no arbitration and every
+schedule below is fixed.
+
+Every memory access takes the same path. The client issues a request (chip
+enable, write enable, slot, address, data) from its own registers in cycle t.
+The slot's input register takes it at the end of cycle t, the SRAM at the end
+of cycle t + 1, and the slot's output register at the end of cycle t + 2. The
+client selects the slot's read data in cycle t + 3 and registers it at the end
+of that cycle. The read latency seen by a client is therefore four cycles, and a
+write is in the memory at the end of cycle t + 1. The wrapper registers are
+placed next to the SRAM, so each of the long wires to and from the centre of
+the die has a cycle of its own.
+
+Schedules
+---------
+
+Input path
+~~~~~~~~~~
+
+With L = 2 every beat takes two cycles, one per pair of antennas. During data
+symbols the estimate word of each beat in the allocation is read once, and the
+numerator word is read and written once per four positions, plus one more read
+and write of the denominator word per four positions in data symbol 0. During
+the DMRS symbols each estimate word is read and written and one DMRS word is
+read per four positions. That is 9 accesses of the estimate memory for 4
+positions, so the input path takes four beats in nine cycles on DMRS symbols.
+Beats outside the allocation take the same time as those inside. A 6-PRB
+subframe takes 2 x 72 x 9 / 4 + 12 x 72 x 2 = 2,052 cycles.
+
+The filter of a DMRS symbol 1 position reads the word written for the same
+position in DMRS symbol 0 at least 72 beats earlier, and the combiner reads an
+estimate at least 72 beats after its last write, so there is no hazard inside a
+slot. Numerator and denominator words are touched once per subframe.
+
+A subframe that breaks leaves the writes it has made. An estimate word is
+written for every position that was taken. A numerator or denominator word is
+written only once all four of its positions were taken, so a group cut short by
+the break is not written. ARM with fresh makes such leftovers harmless: the
+fresh bits stay set until a subframe completes, so the first complete subframe
+overwrites them.
+
+Drain
+~~~~~
+
+The drain reads symbol d's M / 4 denominator words and M / 4 numerator words in
+M cycles, starting in cycle E + 2 + d x M, and emits one element per cycle with
+no stall. The latency from a symbol's first read to its last LLR is 180 cycles
+at every size. The pipeline takes 36 + 2M cycles, since no IDFT output exists
+before the last input, and a delay line of 144 - 2M elements after the demapper
+(at most 120 entries of 24 bits) makes every size take as long as M = 72.
+
+==================================================================  ======
+Step at M = 72                                                      Cycles
+==================================================================  ======
+memory read, output register, transport and slot select             4
+reciprocal, started from the first denominator word                 6
+normalizing multiply and rounding                                   3
+taking in 72 elements                                               72
+first IDFT stage and twiddle multiply                               6
+second stage, P columns of 12 points                                72
+12-point engine fill and pipeline                                   14
+demapping and LLR register                                          3
+total                                                               180
+==================================================================  ======
+
+The IDFT is double-buffered: one symbol is taken in while the previous one is
+transformed and emitted. A drain of 12 symbols takes 11M + 180 cycles.
+
+Context port
+~~~~~~~~~~~~
+
+LOAD writes one word per beat. STORE reads one word per cycle while its FIFO has
+room for the reads in flight, so it keeps one beat per cycle against a ready
+neighbour. SWAP alternates a read for the store and a write for the load on
+each memory, so it moves one beat each way every two cycles.
+
+Internal interfaces
+-------------------
+
+Memory requests
+~~~~~~~~~~~~~~~
+
+Each client drives one request bus for each memory kind it uses, straight from
+its registers, and every slot memory sees every bus. ``slot_mem`` takes a
+request only from the owner that its slot's state names, and only when the
+request's slot field is its own.
+
+==========================  =====  ==============================================
+Signal                      Width  Meaning
+==========================  =====  ==============================================
+``PREFIX_req``              1      access in this cycle
+``PREFIX_we``               1      write
+``PREFIX_slot``             2      slot addressed
+``PREFIX_addr``             8      word
+``PREFIX_wdata``            128    write data
+``num_rdata[s]``            128    slot s numerator read data, from its output register
+``est_rdata[s]``            128    slot s estimate read data, from its output register
+==========================  =====  ==============================================
+
+The prefixes are ``ip_num``, ``ip_est`` (input path), ``dr_num`` (drain),
+``cx_num`` and ``cx_est`` (context port). Clients select ``num_rdata`` or
+``est_rdata`` of the slot they addressed three cycles earlier. ``slot_mem``
+gets each slot's state as ``owner`` (0 IDLE, 1 input path, 2 drain, 3 context
+port).
+
+Control
+~~~~~~~
+
+``cfg_regs`` holds the slot states and configuration and drives the units.
+Configuration reaches each unit through registered copies kept near it.
+
+===================  ============  ===========================================================
+Signal               Direction     Meaning
+===================  ============  ===========================================================
+``slot_take[s]``     to input      slot s is ACTIVE and takes subframes that open now
+``slot_cfg[s]``      to input      nprb, start PRB per hop, k, nshift of slot s
+``slot_fresh[s]``    to input      accumulators fresh, hop 0 fresh, hop 1 fresh
+``sf_open``          from input    pulse: a subframe for ``sf_slot`` opened and is taken
+``sf_done``          from input    pulse: the subframe of ``sf_slot`` is complete
+``sf_broken``        from input    pulse: the subframe of ``sf_slot`` was cut short
+``sf_slot``          from input    slot of the pulse
+``ip_busy[s]``       from input    accesses of slot s are still in flight
+``stream_error``     from input    pulse: one stream error
+``dropped``          from input    pulse: one beat discarded for a slot not taking
+``drain_start``      to drain      pulse in cycle E of DRAIN, with ``drain_slot`` and its
+                                   nprb, qam16, noise, threshold and LLR shift
+``drain_done``       from drain    pulse: the last LLR of the drain is on the port
+``ctx_start``        to context    pulse in cycle E, with ``ctx_op`` (1 LOAD, 2 STORE, 3 SWAP),
+                                   ``ctx_slot`` and that slot's header fields
+``ctx_done``         from context  pulse: the operation is complete and its last access made
+``ctx_load_ok``      from context  with ``ctx_done``: the loaded image is valid
+``ctx_header``       from context  with ``ctx_done`` after a good load: the header fields
+===================  ============  ===========================================================
+
+The input path takes ``slot_fresh`` of its slot when a subframe opens and holds
+it for that subframe. ``cfg_regs`` changes the fresh bits and the repetition
+count only on ``sf_done``.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` (888.9 ps) clocks everything but the clk_cfg side of the register
+port, which runs on ``clk_cfg`` (4 ns) with no phase relation. Only the register
+handshake crosses: the request level into clk_core through ``sync_2ff``, with
+address, data and direction held by the clk_cfg side until the acknowledge
+returns, so they cross as qualified data; and the acknowledge level and the
+held read data back the same way.
+
+Both resets are released through a two-flop ``rst_sync`` in their own domain,
+and a third ``rst_sync`` brings the clk_cfg reset into clk_core for the core
+side of the handshake. Every other flop has a synchronous reset or none,
+because ASAP7 has no scan flop with an asynchronous reset. With ``test_mode``
+high the pin resets bypass the synchronizers.
+
+Clock gates are ``clk_gate`` wrappers around the kit's integrated clock gate,
+with its test enable on ``scan_en``. The input path, the drain, the context port
+and each slot's wrapper registers are gated.
+
+The registers that would drive more than 24 loads are copied in the RTL, one
+copy for each region they feed: the per-slot configuration, the slot owner
+selects, and the IDFT's stage and twiddle-address registers. The copies stay on
+the scan chains and are proved by equivalence.
+
+Scan uses 16 chains balanced to within one flop, stitched by location after
+the first global placement. The reset synchronizers are the only non-scan
+flops. A chain that changes clock domain gets a lockup latch.
