@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. Each fault they could show is listed
+here with the fix that the specification now carries and the run that covers
+it. A run named here is a run of the top-level testbench (``+test=NAME``) or a
+stage of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ARM executes and is acknowledged, the core resets for 4 ns while
+       ``cfg_req`` is still high, and after the reset the core sees the request
+       high and its acknowledge low, so ARM runs again on the reset
+       configuration. Registered ready outputs stay high for the first edge of
+       the reset and take a beat.
+     - serious
+     - The core side of the handshake is reset by the register port reset
+       only. Accesses execute and are acknowledged only outside core reset.
+       Ready and valid outputs are ANDed with the synchronized reset.
+     - bench run ``resets``: core reset after ARM executes and before the
+       request falls; core reset with ``elem_valid`` held high
+   * - 2
+     - ARM fresh with hops 0, 0, 1, 1. Subframe 2 is the first on hop 1 and
+       filters words 72 to 143, which hold another UE's channel or X, with 56%
+       weight after both DMRS updates.
+     - serious
+     - One fresh bit per hop and one for the accumulators, carried in the
+       context image header.
+     - bench run ``hopping`` against the model; gate-level simulation from
+       random and all-ones starts
+   * - 3
+     - A subframe stops after symbol 9. Every following element is out of
+       order and dropped until symbol 10 of the next subframe, which is then
+       taken as the rest of the first, and STOP never completes.
+     - serious
+     - Symbol 0 subcarrier 0 always opens a new subframe. A subframe cut short
+       is closed as broken, flagged, not counted, and ends a pending STOP.
+     - bench run ``broken``: truncated and malformed subframes followed by
+       clean ones
+   * - 4
+     - The combiner's last numerator write lands about 10 cycles after the
+       last element, and DRAIN at T + 1 takes the memory first. A 1-PRB drain
+       started right after a 6-PRB one overlaps its IDFT and LLR output.
+     - serious
+     - A slot leaves a state only when its owner's pipeline is empty, shows
+       busy until then, and the interface document gives the intervals.
+     - bench run ``commands``: each command in the first cycle allowed and
+       one cycle earlier
+   * - 5
+     - The centre column held the drain, the input path and the context port,
+       about 78% of the cells, in 85 x 84 um, over 100% in its north half.
+     - serious
+     - The column holds the drain, IDFT, demapper and port registers, capped
+       at 65%. Estimator and combiner sit in the band on either side, the
+       context port beside the column, and halos are counted in the length.
+     - floorplan and placement stages, with utilization by region from the
+       floorplan check
+   * - 6
+     - The neighbour takes W0 at cycle n and keeps ready high. A registered
+       ready reaches the output stage at n + 1, so W0 is offered and taken
+       again.
+     - serious
+     - ``ctx_st_ready`` drives the store stage enable directly, with a FIFO for
+       the reads in flight.
+     - bench run ``context``: store with random ready, image compared word
+       by word
+   * - 7
+     - The estimate filter stepped once per DMRS symbol. Fresh, DMRS 1
+       overwrote the estimate of DMRS 0; later, the old estimate kept 0.5625
+       of its weight per repetition instead of 1 - 2^-k.
+     - moderate
+     - One update per repetition with LS the mean of the two DMRS symbols,
+       done as two read-modify-writes of the same word.
+     - model unit test of the filter; bench runs with k of 0 and 3
+   * - 8
+     - Drain latency grew with allocation size, 60 to 180 cycles, so a decoder
+       scheduled by cycle count would misplace LLRs of small allocations.
+     - moderate
+     - One latency for every size, from a delay line of 144 - 2M elements
+       after the demapper.
+     - bench run ``sizes`` measures every symbol at every size and requires
+       one value of at most 200
+   * - 9
+     - A core reset at beat 200 of a LOAD, then LOAD again, takes the old
+       image's tail as the new image's head. One beat too few leaves the slot
+       in CONTEXT.
+     - moderate
+     - ``ctx_ld_last`` frames the image. A wrong count sets an error, discards
+       to the last beat and marks the image invalid.
+     - bench run ``context``: short and long images, and a core reset mid-load
+   * - 10
+     - ARM lands at symbol 6 of the UE's first subframe, so data symbols 4 to
+       11 are written fresh with old estimates and old denominators stay.
+     - moderate
+     - ARM waits for the slot's next subframe start, and fresh bits and the
+       repetition count change only at complete subframe ends.
+     - bench run ``commands``: ARM issued mid-subframe
+   * - 11
+     - L = 4 cannot meet the element rate: a DMRS element needs 2.25
+       single-port accesses, so a subframe takes 1,188 cycles against 1,008.
+     - moderate
+     - ``LANES`` is 1 or 2 only, with the reason in the specification.
+     - parameter check in the RTL; cell counts at L = 1 and 2 from the first
+       synthesis, in the run records
+   * - 12
+     - The drain figure was 864 + 180, but the last symbol starts at 11M, so
+       a drain ends at 11M + 180, 972 at 6 PRB.
+     - minor
+     - The figure is 11M + latency, bounded at 992 in the limits.
+     - bench run ``workload`` prints ``FIGURE drain_cycles``
+
+The reviewers also checked and found sound the word maps (234 and 180 of 256
+words), the 2,052-cycle subframe at L = 2, the absence of read-after-write
+hazards within a slot, the 180-cycle latency sum at M = 72, the area and
+outline arithmetic, pin counts per edge, bus routing along the band, a clk_cfg
+reset alone, and the scan plan's use of ``scan_en``, ``test_mode`` and lockup
+latches.
