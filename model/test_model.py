@@ -1,0 +1,260 @@
+"""Unit tests of the reference model, run with python3 -m unittest from model/."""
+
+import cmath
+import math
+import random
+import unittest
+
+import gen_cases
+import pusch_model as model
+from tables import COSINE
+
+
+def ideal_idft(values, scale):
+    size = len(values)
+    return [sum(complex(*x) * cmath.exp(2j * math.pi * n * k / size) for k, x in enumerate(values)) / scale
+            for n in range(size)]
+
+
+class Rounding(unittest.TestCase):
+
+    def test_round_half_up(self):
+        self.assertEqual(model.rnd(3, 1), 2)
+        self.assertEqual(model.rnd(-3, 1), -1)
+        self.assertEqual(model.rnd(-5, 2), -1)
+        self.assertEqual(model.rnd(-6, 2), -1)
+        self.assertEqual(model.rnd(6, 2), 2)
+        self.assertEqual(model.rnd(-7, 0), -7)
+
+    def test_saturation(self):
+        self.assertEqual(model.sat(40000, 16), 32767)
+        self.assertEqual(model.sat(-40000, 16), -32768)
+        self.assertEqual(model.sat(-32, 6), -32)
+        self.assertEqual(model.sat(32, 6), 31)
+        self.assertEqual(model.satu(-1, 32), 0)
+        self.assertEqual(model.satu(1 << 32, 32), (1 << 32) - 1)
+
+    def test_numerator_shift(self):
+        for repetitions in (1, 2, 3, 4, 5, 8, 9, 2048, 2049, 4095):
+            expected = min(math.ceil(math.log2(repetitions)), 12)
+            self.assertEqual(model.numerator_shift(repetitions), expected, repetitions)
+
+
+class Estimate(unittest.TestCase):
+
+    def test_least_squares(self):
+        rng = random.Random(1)
+        for _ in range(200):
+            y = (rng.randint(-20000, 20000), rng.randint(-20000, 20000))
+            g = (rng.choice((-23170, 23170)), rng.choice((-23170, 23170)))
+            ls = model.least_squares(y, g)
+            ideal = complex(*y) * complex(*g) / 32768
+            self.assertLessEqual(abs(ls[0] - ideal.real), 0.5)
+            self.assertLessEqual(abs(ls[1] - ideal.imag), 0.5)
+
+    def test_filter_step(self):
+        rng = random.Random(2)
+        for k in (0, 3):
+            for _ in range(500):
+                h0 = (rng.randint(-15000, 15000), rng.randint(-15000, 15000))
+                ls = (rng.randint(-15000, 15000), rng.randint(-15000, 15000))
+                h1 = model.filter_first(h0, ls, k, False)
+                h2 = model.filter_second(h1, ls, k, False)
+                for part in range(2):
+                    ideal = h0[part] + (ls[part] - h0[part]) * 2 ** -k
+                    self.assertLessEqual(abs(h2[part] - ideal), 1.5, (k, h0, ls, h2))
+
+    def test_fresh_filter_is_mean(self):
+        rng = random.Random(3)
+        for _ in range(500):
+            garbage = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+            ls0 = (rng.randint(-15000, 15000), rng.randint(-15000, 15000))
+            ls1 = (rng.randint(-15000, 15000), rng.randint(-15000, 15000))
+            h1 = model.filter_first(garbage, ls0, 3, True)
+            h2 = model.filter_second(h1, ls1, 3, True)
+            for part in range(2):
+                self.assertLessEqual(abs(h2[part] - (ls0[part] + ls1[part]) / 2), 1)
+
+
+class Normalization(unittest.TestCase):
+
+    def test_reciprocal(self):
+        rng = random.Random(4)
+        values = [1, 2, 3, 32767, 32768, 65535, 65536, (1 << 32) - 1]
+        values += [rng.randint(1, (1 << 32) - 1) for _ in range(2000)]
+        values += [rng.randint(1, 1 << 20) for _ in range(2000)]
+        for v in values:
+            e, r = model.reciprocal(v)
+            self.assertEqual(e, math.floor(math.log2(v)))
+            self.assertTrue(32768 <= r <= 65535, v)
+            ratio = r / 2 ** (16 + e) * v
+            self.assertLess(abs(ratio - 1), 2 ** -15 * 1.01, v)
+
+    def test_normalize(self):
+        rng = random.Random(5)
+        for _ in range(2000):
+            denominator = rng.randint(1 << 20, 1 << 31)
+            noise = rng.randint(0, 1 << 20)
+            numerator = (rng.randint(-20000, 20000), rng.randint(-20000, 20000))
+            result = model.normalize(numerator, denominator, noise)
+            for part in range(2):
+                ideal = numerator[part] * 2 ** 28 / (denominator + noise)
+                if abs(ideal) < 32000:
+                    self.assertLessEqual(abs(result[part] - ideal), 0.5 + abs(ideal) * 2 ** -15)
+
+
+class Transform(unittest.TestCase):
+
+    def test_cosine_table(self):
+        self.assertEqual(len(COSINE), 181)
+        self.assertEqual(COSINE[0], 32767)
+        self.assertEqual(COSINE[60], 28377)
+        self.assertEqual(COSINE[120], 16384)
+        self.assertEqual(COSINE[180], 0)
+        for i in range(-720, 1440):
+            w = model.twiddle(i)
+            ideal = 32767 * cmath.exp(2j * math.pi * i / 720)
+            self.assertLessEqual(abs(w[0] - ideal.real), 0.5 + 1e-9, i)
+            self.assertLessEqual(abs(w[1] - ideal.imag), 0.5 + 1e-9, i)
+
+    def test_impulse(self):
+        for size in range(12, 73, 12):
+            scale = 2 ** (2 + model.first_stage_shift(size // 12))
+            for k in (0, 1, 5, size - 1):
+                values = [(0, 0)] * size
+                values[k] = (8000, -3000)
+                result = model.idft(values)
+                ideal = ideal_idft(values, scale)
+                for n in range(size):
+                    self.assertLessEqual(abs(complex(*result[n]) - ideal[n]), 1.5, (size, k, n))
+
+    def test_random_symbol(self):
+        rng = random.Random(6)
+        for size in range(12, 73, 12):
+            scale = 2 ** (2 + model.first_stage_shift(size // 12))
+            values = [(rng.randint(-6000, 6000), rng.randint(-6000, 6000)) for _ in range(size)]
+            result = model.idft(values)
+            ideal = ideal_idft(values, scale)
+            for n in range(size):
+                self.assertLessEqual(abs(complex(*result[n]) - ideal[n]), 3, (size, n))
+
+    def test_output_order(self):
+        for size in range(12, 73, 12):
+            order = model.output_order(size)
+            self.assertEqual(sorted(order), list(range(size)))
+            self.assertEqual(order[:3], [0, size // 12, 2 * (size // 12)])
+            if size > 12:
+                self.assertEqual(order[12], 1)
+
+
+class Demapping(unittest.TestCase):
+
+    def test_qpsk_signs(self):
+        for zi, zq in ((5000, 3000), (-5000, 3000), (5000, -3000), (-5000, -3000)):
+            llrs = model.demap_qpsk((zi, zq), 8)
+            self.assertEqual(llrs[0] > 0, zi > 0)
+            self.assertEqual(llrs[1] > 0, zq > 0)
+            self.assertEqual(llrs[2:], [0, 0])
+        self.assertEqual(model.demap_qpsk((20000, -20000), 4), [31, -32, 0, 0])
+
+    def test_qam16_regions(self):
+        threshold = 4000
+        for u, sign, inner in ((1000, 1, 1), (-1000, -1, 1), (6000, 1, 0), (-6000, -1, 0)):
+            llrs = model.demap_qam16((u, -u), threshold, 6)
+            self.assertEqual(llrs[0] > 0, sign > 0)
+            self.assertEqual(llrs[1] > 0, sign < 0)
+            self.assertEqual(llrs[2] > 0, inner == 1)
+            self.assertEqual(llrs[3] > 0, inner == 1)
+
+    def test_qam16_metric(self):
+        threshold = 4000
+        self.assertEqual(model.sign_metric(3999, threshold), 3999)
+        self.assertEqual(model.sign_metric(4000, threshold), 4000)
+        self.assertEqual(model.sign_metric(6000, threshold), 8000)
+        self.assertEqual(model.sign_metric(-6000, threshold), -8000)
+        self.assertEqual(model.demap_qam16((6000, 0), threshold, 0)[2], -32)
+        self.assertEqual(model.demap_qam16((3990, 0), threshold, 0)[2], 10)
+
+    def test_llr_beat(self):
+        beat = model.pack_llr(1, 0, 1, 2, 11, 70, [-32, 31, -1, 5])
+        fields = model.unpack_llr(beat)
+        self.assertEqual(fields["first"], 1)
+        self.assertEqual(fields["last"], 0)
+        self.assertEqual(fields["qam16"], 1)
+        self.assertEqual(fields["slot"], 2)
+        self.assertEqual(fields["symbol"], 11)
+        self.assertEqual(fields["index"], 70)
+        self.assertEqual(fields["llrs"], [-32, 31, -1, 5])
+        self.assertEqual(beat >> 40, 0)
+
+
+class SlotBehaviour(unittest.TestCase):
+
+    def test_clean_signal_decodes(self):
+        for qam16 in (0, 1):
+            case = gen_cases.Case("clean", 7, 0, gen_cases.config(3, (1, 2), qam16, 3, 2), 5000, 0.0)
+            case.start(fresh=True)
+            case.clean(0)
+            case.clean(1)
+            case.finish()
+            errors, count, _ = gen_cases.bit_errors(case.scenario, case.llr)
+            self.assertEqual(errors, 0, qam16)
+            self.assertEqual(len(case.llr), 12 * 36)
+            self.assertEqual(model.unpack_llr(case.llr[0])["first"], 1)
+            self.assertEqual(model.unpack_llr(case.llr[-1])["last"], 1)
+
+    def test_broken_subframe_leaves_complete_groups(self):
+        case = gen_cases.Case("cut", 8, 0, gen_cases.config(2, (0, 0), 0, 0, 2), 5000, 0.1)
+        case.start(fresh=True)
+        before = case.slot.image()
+        case.truncated(0, 3, 6)
+        after = case.slot.image()
+        numerator = 1
+        estimate = 1 + model.NUMERATOR_WORDS
+        self.assertNotEqual(after[numerator + model.numerator_address(1, 0)],
+                            before[numerator + model.numerator_address(1, 0)])
+        self.assertEqual(after[numerator + model.numerator_address(1, 4)],
+                         before[numerator + model.numerator_address(1, 4)])
+        self.assertNotEqual(after[numerator + model.denominator_address(20)],
+                            before[numerator + model.denominator_address(20)])
+        self.assertEqual(after[numerator + model.numerator_address(2, 0)],
+                         before[numerator + model.numerator_address(2, 0)])
+        for p in range(24):
+            self.assertNotEqual(after[estimate + model.estimate_address(0, p)],
+                                before[estimate + model.estimate_address(0, p)])
+        self.assertEqual(case.slot.broken, 0)
+        case.clean(0)
+        self.assertEqual(case.slot.broken, 1)
+        self.assertEqual(case.slot.repetitions_done, 1)
+        self.assertEqual(case.slot.accumulators_fresh, 0)
+        self.assertEqual(case.slot.hop_fresh, [0, 1])
+
+    def test_fresh_hop_ignores_old_estimate(self):
+        images = []
+        for garbage in (0, (1 << 128) - 1):
+            case = gen_cases.Case("hops", 9, 0, gen_cases.config(2, (1, 3), 0, 3, 4), 5000, 0.1)
+            case.start(fresh=True)
+            for address in range(72, 72 + 24):
+                case.slot.estimate[address] = garbage
+            for hop in (0, 0, 1, 1):
+                case.clean(hop)
+            images.append(case.slot.image())
+        self.assertEqual(images[0], images[1])
+
+    def test_stream_errors(self):
+        case = gen_cases.Case("errors", 10, 1, gen_cases.config(1, (0, 0), 0, 0, 1), 5000, 0.1)
+        case.start(fresh=True)
+        case.malformed(0, 5, 3)
+        self.assertEqual(case.path.stream_errors, 1)
+        self.assertEqual(case.slot.broken, 1)
+        self.assertEqual(case.slot.repetitions_done, 0)
+        self.assertEqual(case.path.dropped, 0)
+        case.clean(0)
+        self.assertEqual(case.slot.repetitions_done, 1)
+        self.assertEqual(case.slot.state, model.IDLE)
+        case.clean(0)
+        self.assertEqual(case.path.dropped, model.SUBFRAME_BEATS)
+
+
+if __name__ == "__main__":
+    unittest.main()
