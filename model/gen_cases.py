@@ -122,11 +122,11 @@ def set_drain_parameters(slot):
         denominator = model.word_lane(slot.numerator[model.denominator_address(p)], p % 4)
         bias += denominator / max(denominator + config.noise, 1)
     gain *= bias / size
+    # QPSK ignores the threshold, which is set all the same
+    config.threshold = int(round(gain * 2 / math.sqrt(10)))
     if config.qam16:
-        config.threshold = int(round(gain * 2 / math.sqrt(10)))
         config.llr_shift = max(0, math.ceil(math.log2(gain * 4 / math.sqrt(10) / 26)))
     else:
-        config.threshold = 0
         config.llr_shift = max(0, math.ceil(math.log2(gain / math.sqrt(2) / 20)))
 
 

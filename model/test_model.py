@@ -119,7 +119,7 @@ class Transform(unittest.TestCase):
 
     def test_impulse(self):
         for size in range(12, 73, 12):
-            scale = 2 ** (2 + model.first_stage_shift(size // 12))
+            scale = 4 if size <= 24 else 8
             for k in (0, 1, 5, size - 1):
                 values = [(0, 0)] * size
                 values[k] = (8000, -3000)
@@ -131,7 +131,7 @@ class Transform(unittest.TestCase):
     def test_random_symbol(self):
         rng = random.Random(6)
         for size in range(12, 73, 12):
-            scale = 2 ** (2 + model.first_stage_shift(size // 12))
+            scale = 4 if size <= 24 else 8
             values = [(rng.randint(-6000, 6000), rng.randint(-6000, 6000)) for _ in range(size)]
             result = model.idft(values)
             ideal = ideal_idft(values, scale)
