@@ -1,9 +1,4 @@
-"""Bit-exact reference model of pusch_rx.
-
-The arithmetic follows the specification, section Arithmetic, on plain integers.
-Complex values are (I, Q) tuples. The slot model keeps a slot's context image,
-runs a stream of element beats through the input path and drains the slot.
-"""
+"""Bit-exact reference model of pusch_rx, on plain integers with complex values as (I, Q)."""
 
 from tables import COSINE
 
