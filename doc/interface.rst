@@ -141,8 +141,8 @@ The word contents are given in the specification, section Memories.
 ``ctx_ld_last`` must be high with beat 414 and only then. A load whose last
 beat comes early or late sets ``ERRORS.load``, takes and discards beats up to
 and including the one with ``ctx_ld_last``, and leaves the image invalid
-(``SLOT_STATUS.valid`` low). The header of a load sets the slot's progress; its
-unused bits are ignored. A store sends the image in the same order with
+(``SLOT_STATUS.valid`` low). The header of a load sets the slot's progress and
+clears ``SLOT_STATUS.broken``; its unused bits are ignored. A store sends the image in the same order with
 ``ctx_st_last`` on beat 414 and zeros in the header's unused bits.
 
 LOAD and STORE move one beat per cycle when the neighbour keeps up. SWAP stores
@@ -218,8 +218,8 @@ changes nothing. A busy slot refuses every command.
 Command  Op  Allowed when                          Effect
 =======  ==  ====================================  ===========================================
 ARM      1   IDLE, image valid, configuration      ACTIVE. With fresh, repetitions done is
-             valid, repetitions done below R       cleared and all three fresh bits set, and
-                                                   broken is cleared. The slot takes subframes
+             valid, and with fresh or with         cleared, all three fresh bits are set and
+             repetitions done below R              broken is cleared. The slot takes subframes
                                                    that open from cycle E + 1 on.
 STOP     2   ACTIVE                                stop pending: the slot ends after the
                                                    subframe in progress, or at once if none

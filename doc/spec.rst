@@ -116,9 +116,11 @@ For each data symbol d and position p, with N the slot's noise term:
 
   r = floor((2^31 - 1) / m), unsigned, from 32,768 to 65,535
 
-  X[p] = sat(rnd(numerator[d][p] x r, e + 3), 16)
+  X[p] = sat(rnd(numerator[d][p] x r x 2^12, e), 16)
 
-X is the numerator over the denominator, scaled by 2^13.
+The numerator is stored at 2^-15 of the denominator's scale, so X is S / D
+scaled by 2^13. For e of 12 or more this is rnd(numerator x r, e - 12), and
+below that an exact left shift by 12 - e.
 
 IDFT
 ~~~~
