@@ -40,7 +40,7 @@ define equivalence
 	  echo "report_json: report.json"; \
 	} > $(EQUIVALENCE_DIR)/job.yaml
 	cp -r $(FLOW_DIR)/synth/stages $(EQUIVALENCE_DIR)/in/stages
-	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
+	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
 	    status=$$?; tail -5 equivalence.log; exit $$status
 endef
 
