@@ -1,0 +1,463 @@
+// Combiner: conj(h) y summed over the antennas, and |h|^2 in data symbol 0, both
+// rounded by the slot's numerator shift and accumulated into the numerator memory.
+//
+// The lanes of a beat are summed into one element, which is rounded and placed in
+// its lane of a four-position word. The old word is read when the group's fourth
+// position arrives and the sum is written back once that position is rounded, so
+// a group that a broken subframe leaves short is never written. With fresh
+// accumulators the word is written without the read.
+module combiner #(
+  parameter int LANES = 2,
+  localparam int LANE_BITS = (LANES == 1) ? 2 : 1,
+  localparam int LANE_WIDTH = 32 * LANES
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  in_valid,
+  input  logic [1:0]            in_slot,
+  input  logic [3:0]            in_symbol,
+  input  logic [6:0]            in_pos,
+  input  logic [LANE_BITS-1:0]  in_lane,
+  input  logic [LANE_WIDTH-1:0] in_data,
+  input  logic [LANE_WIDTH-1:0] in_h,
+  input  logic                  in_fresh_acc,
+  input  logic [3:0]            in_nshift,
+
+  output logic                  num_req,
+  output logic                  num_we,
+  output logic [1:0]            num_slot,
+  output logic [7:0]            num_addr,
+  output logic [127:0]          num_wdata,
+  input  logic [3:0][127:0]     num_rdata,
+
+  output logic [3:0]            busy
+);
+
+  localparam int LANES_PER_BEAT = 4 / LANES;
+  localparam logic [LANE_BITS-1:0] LAST_LANE = LANE_BITS'(LANES_PER_BEAT - 1);
+
+  // Last write: the denominator word goes on the bus six cycles after the last
+  // lane of its group arrives and is in the memory a cycle later.
+  localparam int BUSY_CYCLES = 9;
+
+  // pipeline tokens: stage n holds a lane n cycles after it arrived
+  logic [5:1]                valid;
+  logic [5:1][1:0]           slot;
+  logic [5:1][3:0]           symbol;
+  logic [5:1][6:0]           pos;
+  logic [5:1][LANE_BITS-1:0] lane;
+  logic [5:1]                fresh;
+  logic [3:1][3:0]           nshift;
+  logic                      pipe_gclk;
+
+  clk_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (in_valid || (valid[4:1] != '0)),
+    .test_enable (scan_en),
+    .gclk        (pipe_gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[4:1], in_valid};
+    end
+  end
+
+  always_ff @(posedge pipe_gclk) begin
+    slot <= {slot[4:1], in_slot};
+    symbol <= {symbol[4:1], in_symbol};
+    pos <= {pos[4:1], in_pos};
+    lane <= {lane[4:1], in_lane};
+    fresh <= {fresh[4:1], in_fresh_acc};
+    nshift <= {nshift[2:1], in_nshift};
+  end
+
+  // Denominators are formed in data symbol 0 only, so their bank is gated apart.
+  logic denominator_gclk;
+
+  clk_gate u_denominator_gate (
+    .clk         (clk),
+    .enable      ((in_valid && in_symbol == 4'd2) || (valid[1] && symbol[1] == 4'd2) ||
+                  (valid[2] && symbol[2] == 4'd2) || (valid[3] && symbol[3] == 4'd2)),
+    .test_enable (scan_en),
+    .gclk        (denominator_gclk)
+  );
+
+  // stage 1: products of every antenna of the lane
+  logic [LANES-1:0][1:0][31:0] numerator_product;
+  logic [LANES-1:0][1:0][31:0] numerator_product_cross;
+  logic [LANES-1:0][1:0][31:0] square;
+
+  for (genvar a = 0; a < LANES; a++) begin : g_antenna
+    logic signed [15:0] h_i;
+    logic signed [15:0] h_q;
+    logic signed [15:0] y_i;
+    logic signed [15:0] y_q;
+
+    assign h_i = in_h[32 * a +: 16];
+    assign h_q = in_h[32 * a + 16 +: 16];
+    assign y_i = in_data[32 * a +: 16];
+    assign y_q = in_data[32 * a + 16 +: 16];
+
+    always_ff @(posedge pipe_gclk) begin
+      numerator_product[a][0] <= h_i * y_i;
+      numerator_product[a][1] <= h_q * y_q;
+      numerator_product_cross[a][0] <= h_i * y_q;
+      numerator_product_cross[a][1] <= h_q * y_i;
+    end
+
+    always_ff @(posedge denominator_gclk) begin
+      square[a][0] <= h_i * h_i;
+      square[a][1] <= h_q * h_q;
+    end
+  end
+
+  // stage 2: sums over the antennas of the lane
+  logic signed [34:0] lane_sum_i;
+  logic signed [34:0] lane_sum_q;
+  logic [33:0]        lane_sum_d;
+
+  always_comb begin
+    lane_sum_i = '0;
+    lane_sum_q = '0;
+    lane_sum_d = '0;
+    for (int a = 0; a < LANES; a++) begin
+      lane_sum_i = lane_sum_i + 35'(signed'(numerator_product[a][0])) +
+                   35'(signed'(numerator_product[a][1]));
+      lane_sum_q = lane_sum_q + 35'(signed'(numerator_product_cross[a][0])) -
+                   35'(signed'(numerator_product_cross[a][1]));
+      lane_sum_d = lane_sum_d + 34'(square[a][0]) + 34'(square[a][1]);
+    end
+  end
+
+  logic signed [34:0] sum_i;
+  logic signed [34:0] sum_q;
+  logic [33:0]        sum_d;
+
+  always_ff @(posedge pipe_gclk) begin
+    sum_i <= lane_sum_i;
+    sum_q <= lane_sum_q;
+  end
+
+  always_ff @(posedge denominator_gclk) begin
+    sum_d <= lane_sum_d;
+  end
+
+  // stage 3: sums over the lanes of the beat
+  logic signed [34:0] total_i;
+  logic signed [34:0] total_q;
+  logic [33:0]        total_d;
+
+  always_ff @(posedge pipe_gclk) begin
+    if (lane[2] == '0) begin
+      total_i <= sum_i;
+      total_q <= sum_q;
+    end else begin
+      total_i <= total_i + sum_i;
+      total_q <= total_q + sum_q;
+    end
+  end
+
+  always_ff @(posedge denominator_gclk) begin
+    if (lane[2] == '0) begin
+      total_d <= sum_d;
+    end else begin
+      total_d <= total_d + sum_d;
+    end
+  end
+
+  // stage 4: shift to one bit above the rounding point
+  logic signed [19:0] shifted_i;
+  logic signed [19:0] shifted_q;
+  logic [33:0]        shifted_d;
+
+  always_ff @(posedge pipe_gclk) begin
+    shifted_i <= 20'(total_i >>> (15 + 32'(nshift[3])));
+    shifted_q <= 20'(total_q >>> (15 + 32'(nshift[3])));
+  end
+
+  always_ff @(posedge denominator_gclk) begin
+    shifted_d <= total_d >> nshift[3];
+  end
+
+  // stage 5: round half up and saturate, into the lane of the group word
+  logic signed [20:0] rounded_i;
+  logic signed [20:0] rounded_q;
+  logic [33:0]        rounded_d;
+  logic [15:0]        element_i;
+  logic [15:0]        element_q;
+  logic [31:0]        element_d;
+
+  assign rounded_i = (21'(shifted_i) + 21'sd1) >>> 1;
+  assign rounded_q = (21'(shifted_q) + 21'sd1) >>> 1;
+  assign rounded_d = (shifted_d + 34'd1) >> 1;
+
+  always_comb begin
+    if (rounded_i > 21'sd32767) begin
+      element_i = 16'h7fff;
+    end else if (rounded_i < -21'sd32768) begin
+      element_i = 16'h8000;
+    end else begin
+      element_i = rounded_i[15:0];
+    end
+
+    if (rounded_q > 21'sd32767) begin
+      element_q = 16'h7fff;
+    end else if (rounded_q < -21'sd32768) begin
+      element_q = 16'h8000;
+    end else begin
+      element_q = rounded_q[15:0];
+    end
+
+    if (rounded_d[33:32] != 2'd0) begin
+      element_d = 32'hffff_ffff;
+    end else begin
+      element_d = rounded_d[31:0];
+    end
+  end
+
+  logic element_ready;
+  assign element_ready = valid[4] && (lane[4] == LAST_LANE);
+
+  logic [3:0][31:0] group_numerator;
+  logic [3:0][31:0] group_denominator;
+
+  for (genvar p = 0; p < 4; p++) begin : g_group
+    logic group_gclk;
+    logic group_denominator_gclk;
+
+    clk_gate u_group_gate (
+      .clk         (clk),
+      .enable      (element_ready && pos[4][1:0] == 2'(p)),
+      .test_enable (scan_en),
+      .gclk        (group_gclk)
+    );
+
+    clk_gate u_group_denominator_gate (
+      .clk         (clk),
+      .enable      (element_ready && pos[4][1:0] == 2'(p) && symbol[4] == 4'd2),
+      .test_enable (scan_en),
+      .gclk        (group_denominator_gclk)
+    );
+
+    logic [31:0] numerator_lane;
+    logic [31:0] denominator_lane;
+
+    always_ff @(posedge group_gclk) begin
+      numerator_lane <= {element_q, element_i};
+    end
+
+    always_ff @(posedge group_denominator_gclk) begin
+      denominator_lane <= element_d;
+    end
+
+    assign group_numerator[p] = numerator_lane;
+    assign group_denominator[p] = denominator_lane;
+  end
+
+  // group completion: stage 5 holds the fourth position of a group
+  logic       group_done;
+  logic       group_first_symbol;
+  logic [7:0] numerator_address;
+  logic [7:0] denominator_address;
+
+  assign group_done = valid[5] && (lane[5] == LAST_LANE) && (pos[5][1:0] == 2'd3);
+  assign group_first_symbol = (symbol[5] == 4'd2);
+  assign numerator_address = 8'(symbol[5] - 4'd2) * 8'd18 + 8'(pos[5][6:2]);
+
+  // Reads: the numerator word with lane 0 of the fourth position, the denominator
+  // word with lane 1, so that both return before the sums need them.
+  logic in_group_end;
+  logic numerator_read;
+  logic denominator_read;
+
+  assign in_group_end = in_valid && (in_pos[1:0] == 2'd3) && !in_fresh_acc;
+  assign numerator_read = in_group_end && (in_lane == '0);
+  assign denominator_read = in_group_end && (in_lane == LANE_BITS'(1)) && (in_symbol == 4'd2);
+
+  // read tracking: stage n holds the read that went on the bus n cycles ago
+  logic            num_denominator_kind;
+  logic [3:1]      track_numerator;
+  logic [3:1]      track_denominator;
+  logic [3:1][1:0] track_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_numerator <= '0;
+      track_denominator <= '0;
+    end else begin
+      track_numerator <= {track_numerator[2:1], num_req && !num_we && !num_denominator_kind};
+      track_denominator <= {track_denominator[2:1], num_req && !num_we && num_denominator_kind};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    track_slot <= {track_slot[2:1], num_slot};
+  end
+
+  logic [127:0] read_word;
+  logic [127:0] old_numerator;
+  logic [127:0] old_denominator;
+  logic         old_numerator_gclk;
+  logic         old_denominator_gclk;
+
+  assign read_word = num_rdata[track_slot[3]];
+
+  clk_gate u_old_numerator_gate (
+    .clk         (clk),
+    .enable      (track_numerator[3]),
+    .test_enable (scan_en),
+    .gclk        (old_numerator_gclk)
+  );
+
+  clk_gate u_old_denominator_gate (
+    .clk         (clk),
+    .enable      (track_denominator[3]),
+    .test_enable (scan_en),
+    .gclk        (old_denominator_gclk)
+  );
+
+  always_ff @(posedge old_numerator_gclk) begin
+    old_numerator <= read_word;
+  end
+
+  always_ff @(posedge old_denominator_gclk) begin
+    old_denominator <= read_word;
+  end
+
+  // stage 6: numerator sums; stage 7: denominator sums
+  logic       denominator_pending;
+  logic       denominator_fresh;
+  logic [1:0] denominator_slot;
+  logic [7:0] denominator_word;
+
+  logic [127:0] new_numerator;
+  logic [127:0] new_denominator;
+
+  for (genvar p = 0; p < 4; p++) begin : g_accumulate
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      logic signed [16:0] total;
+      logic signed [15:0] old_value;
+      logic signed [15:0] add_value;
+      assign old_value = old_numerator[32 * p + 16 * part +: 16];
+      assign add_value = group_numerator[p][16 * part +: 16];
+      assign total = 17'(old_value) + 17'(add_value);
+      always_comb begin
+        if (fresh[5]) begin
+          new_numerator[32 * p + 16 * part +: 16] = add_value;
+        end else if (total > 17'sd32767) begin
+          new_numerator[32 * p + 16 * part +: 16] = 16'h7fff;
+        end else if (total < -17'sd32768) begin
+          new_numerator[32 * p + 16 * part +: 16] = 16'h8000;
+        end else begin
+          new_numerator[32 * p + 16 * part +: 16] = total[15:0];
+        end
+      end
+    end
+
+    logic [32:0] denominator_total;
+    assign denominator_total = 33'(old_denominator[32 * p +: 32]) + 33'(group_denominator[p]);
+    always_comb begin
+      if (denominator_fresh) begin
+        new_denominator[32 * p +: 32] = group_denominator[p];
+      end else if (denominator_total[32]) begin
+        new_denominator[32 * p +: 32] = 32'hffff_ffff;
+      end else begin
+        new_denominator[32 * p +: 32] = denominator_total[31:0];
+      end
+    end
+  end
+
+  // the denominator write follows the numerator write by a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      denominator_pending <= 1'b0;
+    end else begin
+      denominator_pending <= group_done && group_first_symbol;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_done) begin
+      denominator_fresh <= fresh[5];
+      denominator_slot <= slot[5];
+      denominator_word <= 8'd216 + 8'(pos[5][6:2]);
+    end
+  end
+
+  assign denominator_address = denominator_word;
+
+  // request register
+  logic write_gclk;
+
+  clk_gate u_write_gate (
+    .clk         (clk),
+    .enable      (group_done || denominator_pending),
+    .test_enable (scan_en),
+    .gclk        (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk) begin
+    num_wdata <= denominator_pending ? new_denominator : new_numerator;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      num_req <= 1'b0;
+      num_we <= 1'b0;
+      num_denominator_kind <= 1'b0;
+      num_slot <= 2'd0;
+      num_addr <= 8'd0;
+    end else begin
+      num_req <= group_done || denominator_pending || numerator_read || denominator_read;
+      num_we <= group_done || denominator_pending;
+      num_denominator_kind <= denominator_read;
+      if (denominator_pending) begin
+        num_slot <= denominator_slot;
+        num_addr <= denominator_address;
+      end else if (group_done) begin
+        num_slot <= slot[5];
+        num_addr <= numerator_address;
+      end else if (numerator_read) begin
+        num_slot <= in_slot;
+        num_addr <= 8'(in_symbol - 4'd2) * 8'd18 + 8'(in_pos[6:2]);
+      end else if (denominator_read) begin
+        num_slot <= in_slot;
+        num_addr <= 8'd216 + 8'(in_pos[6:2]);
+      end
+    end
+  end
+
+  // the schedule leaves at most one request per cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!((group_done || denominator_pending) && (numerator_read || denominator_read)));
+      assert (!(group_done && denominator_pending));
+    end
+  end
+
+  // busy while a lane of the slot is in the pipeline or its writes are on the way
+  logic [3:0][3:0] busy_count;
+
+  for (genvar s = 0; s < 4; s++) begin : g_busy
+    logic arrive;
+    assign arrive = in_valid && (in_slot == 2'(s));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy_count[s] <= 4'd0;
+      end else if (arrive) begin
+        busy_count[s] <= 4'(BUSY_CYCLES);
+      end else if (busy_count[s] != 4'd0) begin
+        busy_count[s] <= busy_count[s] - 4'd1;
+      end
+    end
+
+    assign busy[s] = arrive || (busy_count[s] != 4'd0);
+  end
+
+endmodule
