@@ -1,0 +1,96 @@
+DESIGN   := pusch_rx
+FLOW_DIR := build/flow
+THREADS  := 4
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SDC      := constraints/pusch_rx.sdc
+
+# Sources, in the order that design.json gives
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+
+# Slow corner, LVT first and SLVT after it, the SRAM last
+LIB_DIR := $(PLATFORM)/lib/NLDM
+CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+               SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+LIB_FILES := $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_GROUPS)))) \
+             $(LIB_DIR)/fakeram_256x128.lib
+LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(PLATFORM)/lef/fakeram_256x128.lef
+
+include tools/tools.mk
+
+export DESIGN FLOW_DIR THREADS PLATFORM SDC LIB_FILES LEF_FILES
+
+NETLIST   := $(FLOW_DIR)/synth/$(DESIGN).v
+FLOORPLAN := $(FLOW_DIR)/floorplan/$(DESIGN).odb
+POWER     := $(FLOW_DIR)/power/$(DESIGN).odb
+SCAN      := $(FLOW_DIR)/scan/$(DESIGN).odb
+PLACE     := $(FLOW_DIR)/place/$(DESIGN).odb
+
+.PHONY: synth floorplan power scan place sram-access equivalence check-floorplan check-floorplan-fails early ci clean-flow
+.DELETE_ON_ERROR:
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_MODE=implement NETLIST=$@ STAGES=$(@D)/stages \
+	    $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -A12 'FLOW-040' $(@D)/synth.log | head -20 || true
+
+# Layout stages, each from the database of the one before
+LAYOUT_SETTINGS := flow/settings.tcl flow/setup.tcl $(SDC)
+
+floorplan: $(FLOORPLAN)
+$(FLOORPLAN): $(NETLIST) flow/floorplan.tcl $(LAYOUT_SETTINGS)
+	$(call run_layout,floorplan)
+
+power: $(POWER)
+$(POWER): $(FLOORPLAN) flow/power.tcl $(LAYOUT_SETTINGS)
+	$(call run_layout,power)
+
+scan: $(SCAN)
+$(SCAN): $(POWER) flow/scan.tcl $(LAYOUT_SETTINGS)
+	$(call run_layout,scan)
+
+place: $(PLACE)
+$(PLACE): $(SCAN) flow/place.tcl $(LAYOUT_SETTINGS)
+	$(call run_layout,place)
+
+# Access to the turned SRAMs' pins, on the power grid's database
+sram-access: $(POWER)
+	$(call run_layout,sram_access,$(FLOW_DIR)/sram_access)
+
+# Floorplan and scan targets, on the placed design and the flow's settings
+CHECK = CHECK_DB=$(PLACE) $(LAYOUT) scripts/check_floorplan.tcl
+check-floorplan: $(PLACE)
+	CHECK_SETTINGS=flow/settings.tcl $(CHECK)
+
+# The same check must fail on settings that break the targets.
+check-floorplan-fails: $(PLACE)
+	! CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl $(CHECK) > $(FLOW_DIR)/check_bad.log 2>&1
+	grep -q "check_floorplan: FAIL" $(FLOW_DIR)/check_bad.log
+	grep "FAIL" $(FLOW_DIR)/check_bad.log
+
+# Sign-off's early checks on the placed design
+early: $(PLACE)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(FLOW_DIR)/place/$(DESIGN).def \
+	    --out build/signoff-early
+
+# Landing checks: sign-off's quick groups, the flow through global placement, its
+# netlist against the RTL, the early sign-off and the floorplan check
+ci:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+
+# Equivalence of the placed netlist against the RTL
+equivalence: $(PLACE)
+	$(call equivalence,$(FLOW_DIR)/place/$(DESIGN).v)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,227 @@
+source flow/setup.tcl
+load_design synth
+load_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Area of the netlist
+set cell_area 0.0
+set macro_area 0.0
+set swap_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if {[dict exists $scan_swap $name]} {
+        set twin [[ord::get_db] findMaster [dict get $scan_swap $name]]
+        set swap_area [expr {$swap_area + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+
+# Outline
+# The core holds the cells after the scan swap with room for repair, the taps and the
+# SRAMs at the target utilization. The taps are counted on a first outline without them.
+proc make_outline {area} {
+    global aspect_ratio core_margin row_height site_width core_width core_height
+    set a $aspect_ratio
+    set m $core_margin
+    # die width = aspect x die height: a h^2 + 2m(a - 1) h = area
+    set b [expr {2.0 * $m * ($a - 1.0)}]
+    set height [expr {(sqrt($b * $b + 4.0 * $a * $area) - $b) / (2.0 * $a)}]
+    set core_height [expr {round($height / $row_height) * $row_height}]
+    set width [expr {$a * ($core_height + 2.0 * $m) - 2.0 * $m}]
+    set core_width [expr {round($width / $site_width) * $site_width}]
+    initialize_floorplan -site asap7sc7p5t \
+        -die_area [list 0 0 [expr {$core_width + 2.0 * $m}] [expr {$core_height + 2.0 * $m}]] \
+        -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+}
+proc tap_area {} {
+    set area 0.0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_WELLTAP"} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+    }
+    return $area
+}
+proc remove_taps {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+set std_area [expr {($cell_area + $swap_area) * (1.0 + $repair_allowance)}]
+make_outline [expr {($std_area + $macro_area) / $utilization}]
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+set taps [tap_area]
+remove_taps
+make_outline [expr {($std_area + $macro_area + $taps) / $utilization}]
+set die_width [expr {$core_width + 2.0 * $core_margin}]
+set die_height [expr {$core_height + 2.0 * $core_margin}]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal [join $signal_layers -]
+
+puts [format "floorplan: cells %.1f um2, scan swap %.1f um2, SRAMs %.1f um2" $cell_area $swap_area $macro_area]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+# SRAM rows
+# Numerator memories line the north edge turned R90, pins facing south; estimate memories
+# line the south edge turned R270, pins facing north. Slot s keeps its pair at one x, slots
+# 0 and 1 from the west edge inward and slots 2 and 3 from the east edge inward, so the
+# centre column between them is free of SRAMs over the full height.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set name [$inst getName]
+    if {![regexp {u_slot\W*(\d)} $name -> slot]} {
+        error "floorplan: SRAM $name names no slot"
+    }
+    if {[string match *u_num* $name]} {
+        set kind num
+    } elseif {[string match *u_est* $name]} {
+        set kind est
+    } else {
+        error "floorplan: SRAM $name is neither a numerator nor an estimate memory"
+    }
+    dict set srams $slot $kind $inst
+}
+if {[dict size $srams] != 4} {
+    error "floorplan: expected SRAMs of slots 0 to 3, found [lsort [dict keys $srams]]"
+}
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_length [expr {[$sram getHeight] / double($dbu)}]
+set sram_depth [expr {[$sram getWidth] / double($dbu)}]
+set core_left $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_bottom $core_margin
+set core_top [expr {$core_margin + $core_height}]
+set pitch [expr {$sram_length + 2.0 * $sram_halo}]
+set slot_x [dict create \
+    0 $core_left \
+    1 [expr {$core_left + $pitch}] \
+    2 [expr {$core_right - $pitch - $sram_length}] \
+    3 [expr {$core_right - $sram_length}]]
+proc um {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+proc on_grid {value step} {
+    expr {round($value / $step) * $step}
+}
+# The turned pins land on no track, so each SRAM moves by less than a pitch toward the
+# middle of the die until its pins sit on the M4 tracks and under the M5 tracks.
+proc track_step {layer axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    lassign [$grid getGridPattern$axis 0] origin count step
+    list $origin $step
+}
+proc shift_onto {position origin step toward} {
+    set up [expr {($origin - $position) % $step}]
+    if {$toward > 0 || $up == 0} {
+        return $up
+    }
+    expr {$up - $step}
+}
+proc snap_pins {inst} {
+    set block [ord::get_db_block]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
+    }
+    set box [$iterm getBBox]
+    set die [$block getDieArea]
+    lassign [track_step M5 X] x_origin x_step
+    lassign [track_step M4 Y] y_origin y_step
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set dx [shift_onto $x $x_origin $x_step [expr {[$die xMin] + [$die xMax] - 2 * $x}]]
+    set dy [shift_onto $y $y_origin $y_step [expr {[$die yMin] + [$die yMax] - 2 * $y}]]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+}
+dict for {slot pair} $srams {
+    set x [on_grid [dict get $slot_x $slot] $site_width]
+    set north [expr {$core_top - $sram_depth}]
+    place_macro -macro_name [[dict get $pair num] getName] -location [list $x $north] -orientation R90 -exact
+    place_macro -macro_name [[dict get $pair est] getName] -location [list $x $core_bottom] -orientation R270 -exact
+    snap_pins [dict get $pair num]
+    snap_pins [dict get $pair est]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Band and centre column
+set band_bottom [expr {$core_bottom + $sram_depth + $sram_halo}]
+set band_top [expr {$core_top - $sram_depth - $sram_halo}]
+set column_left [expr {[dict get $slot_x 1] + $sram_length + $sram_halo}]
+set column_right [expr {[dict get $slot_x 2] - $sram_halo}]
+set column_middle [expr {($column_left + $column_right) / 2.0}]
+puts [format "floorplan: band y %.2f to %.2f, centre column x %.2f to %.2f" $band_bottom $band_top $column_left $column_right]
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# SRAM halos
+# Placement keeps out of a ring around each SRAM, as the rows that tapcell cut do.
+# The blockages are soft, since the end caps of the cut rows touch them.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    create_blockage -region [list [expr {max([um [$box xMin]] - $sram_halo, $core_left)}] \
+        [expr {max([um [$box yMin]] - $sram_halo, $core_bottom)}] \
+        [expr {min([um [$box xMax]] + $sram_halo, $core_right)}] \
+        [expr {min([um [$box yMax]] + $sram_halo, $core_top)}]] -soft
+}
+
+# Centre column density
+# The drain, IDFT and demapper gather under the LLR pins; a partial blockage keeps
+# the column's density down so that its routes fit.
+create_blockage -region [list $column_left $core_bottom $column_right $core_top] -max_density $column_density
+
+# Pins by interface
+proc port_names {pattern} {
+    set names {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$term getName]]} {
+            lappend names [$term getName]
+        }
+    }
+    if {![llength $names]} {
+        error "floorplan: no port matches $pattern"
+    }
+    return $names
+}
+proc edge_span {edge low high} {
+    format "%s:%.3f-%.3f" $edge $low $high
+}
+set column_width [expr {$column_right - $column_left}]
+set llr_half [expr {0.15 * $column_width}]
+set_io_pin_constraint -region [edge_span top [expr {$column_middle - $llr_half}] [expr {$column_middle + $llr_half}]] \
+    -pin_names [port_names llr_*]
+set_io_pin_constraint -region [edge_span top $column_left [expr {$column_middle - $llr_half}]] \
+    -pin_names [port_names ctx_ld_*]
+set_io_pin_constraint -region [edge_span top [expr {$column_middle + $llr_half}] $column_right] \
+    -pin_names [port_names ctx_st_*]
+set_io_pin_constraint -region [edge_span bottom $column_left $column_right] \
+    -pin_names [port_names elem_*]
+set west_ports [concat [port_names cfg_*] [port_names clk_*] [port_names rst_*] [port_names scan_*] [port_names test_mode]]
+set_io_pin_constraint -region [edge_span left $band_bottom $band_top] -pin_names $west_ports
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2 -min_distance_in_tracks
+
+# Report
+set tap_total [tap_area]
+puts [format "floorplan: taps %.1f um2, estimated utilization after repair %.1f%%" $tap_total \
+    [expr {100.0 * ($std_area + $macro_area + $tap_total) / ($core_width * $core_height)}]]
+save_design

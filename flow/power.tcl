@@ -1,0 +1,53 @@
+source flow/setup.tcl
+load_design floorplan
+load_constraints
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Core grid
+# Rails on M1 and M2 follow the rows. M5 and M6 straps tie them to the M8 and M9 mesh,
+# whose M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains Core -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap] {
+    add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# M6 and M8 both run east-west, so M6 reaches the mesh by stacks up to M9.
+add_pdn_connect -grid core -layers {M6 M9}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
+
+# SRAM grids
+# Turned on their side, the SRAMs' M4 supply stripes run north-south at 0.768 um per net,
+# so M5 straps lie along them with V4 cuts over their whole length. The straps are the
+# next legal M5 width over the 0.096 um stripes and centred on them. The stripes fall
+# differently in the two orientations. The straps span the stripes alone, so they stop
+# short of the signal pin edge and leave the pins open to M5.
+set stripe_width 0.096
+set sram_offset [dict create R90 0.192 R270 0.768]
+dict for {orientation stripe} $sram_offset {
+    set offset [expr {$stripe - ([dict get $sram_strap width] - $stripe_width) / 2.0}]
+    define_pdn_grid -macro -cells $sram_master -orient $orientation -grid_over_pg_pins \
+        -halo [list $sram_halo $sram_halo] -voltage_domains Core -name sram_$orientation
+    add_pdn_stripe -grid sram_$orientation -layer M5 -width [dict get $sram_strap width] \
+        -spacing [expr {0.384 - [dict get $sram_strap width]}] -pitch [dict get $sram_strap pitch] -offset $offset
+    add_pdn_connect -grid sram_$orientation -layers {M4 M5}
+    add_pdn_connect -grid sram_$orientation -layers {M5 M6}
+}
+
+pdngen -failed_via_report $stage_dir/failed_vias.rpt
+
+# Grid checks
+# Every supply shape, the SRAMs' pins among them, must join the M9 pins.
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $stage_dir/grid_$net.rpt
+}
+save_design

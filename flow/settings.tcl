@@ -1,0 +1,39 @@
+# Layout settings by stage; lengths in um
+
+# Floorplan
+set utilization      0.54
+set aspect_ratio     5.0
+set core_margin      1.08
+set site_width       0.054
+set row_height       0.27
+set repair_allowance 0.10
+set tap_cell         TAPCELL_ASAP7_75t_L
+set tap_distance     25
+set sram_master      fakeram_256x128
+set sram_halo        2.0
+set column_density   65
+set signal_layers    {M1 M7}
+set pin_layers       {M4 M5}
+
+# Scan swap, each flop to its scan twin
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+# Power grid
+set supply_pin_layer M9
+set rail_width       0.018
+set m5_strap         {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
+set m6_strap         {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
+set m8_strap         {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
+set m9_strap         {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
+set sram_strap       {width 0.12 pitch 1.536}
+set v8_cut_pitch     0.114
+
+# Global placement
+set place_density    0.60
