@@ -1,0 +1,280 @@
+# Floorplan and scan targets of the specification, held against the placed design
+# and the flow's own settings. Any finding, or a design that cannot be read, fails.
+
+set targets {
+    utilization_pct   54.0
+    utilization_slack 2.0
+    aspect_ratio      5.0
+    aspect_slack      0.02
+    signal_top        M7
+    supply_top        M9
+    column_density    65
+}
+
+source $::env(CHECK_SETTINGS)
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_db $::env(CHECK_DB)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set findings {}
+proc finding {text} {
+    lappend ::findings $text
+    puts "FAIL: $text"
+}
+proc pass {text} {
+    puts "pass: $text"
+}
+proc um {value} {
+    expr {$value / double($::dbu)}
+}
+
+# Flow settings
+if {abs($utilization * 100.0 - [dict get $targets utilization_pct]) > 1e-6} {
+    finding "the flow sizes the core for [expr {$utilization * 100.0}]% utilization"
+}
+if {abs($aspect_ratio - [dict get $targets aspect_ratio]) > 1e-6} {
+    finding "the flow's aspect ratio is $aspect_ratio"
+}
+if {[lindex $signal_layers 1] ne [dict get $targets signal_top] || [lindex $pin_layers 1] ni {M4 M5 M6 M7}} {
+    finding "the flow routes signals on [join $signal_layers -]"
+}
+if {$supply_pin_layer ne [dict get $targets supply_top]} {
+    finding "the flow puts supply pins on $supply_pin_layer"
+}
+if {$column_density != [dict get $targets column_density]} {
+    finding "the centre column is capped at $column_density%"
+}
+
+# Outline and utilization
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - [dict get $targets aspect_ratio]) > [dict get $targets aspect_slack] * [dict get $targets aspect_ratio]} {
+    finding [format "outline %.2f x %.2f um is %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
+} else {
+    pass [format "outline %.2f x %.2f um, %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
+}
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    if {![$inst isPlaced]} {
+        finding "[$inst getName] is not placed"
+        continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+}
+set utilization_pct [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+if {abs($utilization_pct - [dict get $targets utilization_pct]) > [dict get $targets utilization_slack]} {
+    finding [format "utilization %.1f%%" $utilization_pct]
+} else {
+    pass [format "utilization %.1f%% of a %.2f x %.2f um core" $utilization_pct [um [$core dx]] [um [$core dy]]]
+}
+
+# SRAM rows and orientation
+set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set row_slack [expr {round(0.1 * $dbu)}]
+set slot_x {}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![regexp {u_slot\W*(\d)} $name -> slot]} {
+        finding "$name names no slot"
+        continue
+    }
+    if {[string match *u_num* $name]} {
+        set want R90
+        set edge_gap [expr {[$core yMax] - [$box yMax]}]
+    } else {
+        set want R270
+        set edge_gap [expr {[$box yMin] - [$core yMin]}]
+    }
+    if {[$inst getOrient] ne $want} {
+        finding "$name is turned [$inst getOrient], not $want"
+    }
+    if {$edge_gap < 0 || $edge_gap > $row_slack} {
+        finding "$name stands [um $edge_gap] um off its core edge"
+    }
+    set west [expr {[$box xMax] <= $middle}]
+    if {$west != ($slot < 2)} {
+        finding "$name of slot $slot lies on the wrong side of the centre"
+    }
+    dict lappend slot_x $slot [$box xMin]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        finding "$name is free to move"
+    }
+}
+if {[llength $macros] != 8} {
+    finding "[llength $macros] SRAMs, not 8"
+}
+dict for {slot positions} $slot_x {
+    if {[llength $positions] != 2 || abs([lindex $positions 0] - [lindex $positions 1]) > $row_slack} {
+        finding "slot $slot's SRAMs do not share one x"
+    }
+}
+if {![llength $findings]} {
+    pass "SRAMs: numerators R90 on the north edge, estimates R270 on the south edge, pairs aligned"
+}
+
+# Halos
+set halo [expr {round($sram_halo * $dbu)}]
+set crowded 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            incr crowded
+        }
+    }
+}
+if {$crowded} {
+    finding "$crowded cells inside an SRAM halo of $sram_halo um"
+} else {
+    pass "no cell inside the SRAM halos"
+}
+
+# Centre column
+set capped 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == $column_density} {
+        incr capped
+    }
+}
+if {$capped != 1} {
+    finding "no centre column capped at $column_density%"
+}
+
+# Pin sides
+proc side_of {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    set box [$bterm getBBox]
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    return inside
+}
+set sides {
+    elem_* south
+    llr_* north
+    ctx_* north
+    cfg_* west
+    clk_* west
+    rst_* west
+    scan_* west
+    test_mode west
+}
+set misplaced 0
+set signal_limit [[[ord::get_db_tech] findLayer [dict get $targets signal_top]] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne [dict get $targets supply_top]} {
+                    finding "supply pin $name on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    set want ""
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} {
+            set want $side
+            break
+        }
+    }
+    set side [side_of $bterm]
+    if {$want eq ""} {
+        finding "port $name belongs to no interface"
+    } elseif {$side ne $want} {
+        finding "port $name is on the $side edge, not $want"
+        incr misplaced
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $signal_limit} {
+                finding "port $name on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+if {!$misplaced} {
+    pass "ports on their interface's edge"
+}
+
+# Scan flops
+# Every SE pin reaches the scan_en port, through the buffers and inverter pairs that
+# placement puts in.
+proc through_buffers {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            set name [[lindex [$net getBTerms] 0] getName]
+            return [expr {$inverted ? "inverted $name" : $name}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match *INV* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match *BUF* $master]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [$net getName]
+}
+set plain {}
+set scanned 0
+set astray {}
+set roots [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr scanned
+        set net [[$inst findITerm SE] getNet]
+        if {![dict exists $roots $net]} {
+            dict set roots $net [through_buffers $net]
+        }
+        if {[dict get $roots $net] ne "scan_en"} {
+            lappend astray [$inst getName]
+        }
+    } elseif {[string match DFFHQN* $master]} {
+        lappend plain [$inst getName]
+    }
+}
+if {[llength $astray]} {
+    finding "[llength $astray] scan flops shift on another signal than scan_en, such as [lindex $astray 0]"
+}
+if {[llength $plain]} {
+    finding "[llength $plain] flops outside the reset synchronizers have no scan, such as [lindex $plain 0]"
+}
+if {![llength $astray] && ![llength $plain]} {
+    pass "$scanned scan flops on scan_en, only the reset synchronizers without scan"
+}
+
+if {[llength $findings]} {
+    puts "check_floorplan: FAIL, [llength $findings] findings"
+    exit 1
+}
+puts "check_floorplan: PASS"
