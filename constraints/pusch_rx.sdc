@@ -109,6 +109,11 @@ if {$mode eq "shift"} {
     # Release is synchronized, so a hold check from the pin means nothing.
     set_false_path -hold -from $resets
 }
+if {$mode eq "implement"} {
+    # Only the test_mode bypass leads a pin reset to an output, and layout holds
+    # test_mode low; synthesis, which keeps no case analysis, would else time it.
+    set_false_path -from $resets -to [all_outputs]
+}
 
 # Clock domain crossing
 if {$mode ne "shift"} {
