@@ -523,8 +523,10 @@ module cfg_regs (
     end
   end
 
+  // The drain takes its configuration with drain_start, so these registers load on
+  // every command and keep the refusal checks out of their enable.
   always_ff @(posedge clk) begin
-    if (|drain_taken) begin
+    if (command) begin
       drain_slot <= command_slot;
       drain_nprb <= nprb[command_slot];
       drain_qam16 <= qam16[command_slot];

@@ -34,18 +34,33 @@ module store_fifo #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= DEPTH'(1);
-      read_pointer_q <= {GROUPS{DEPTH'(1)}};
       count_q <= '0;
     end else begin
       if (write) begin
         write_pointer_q <= {write_pointer_q[DEPTH-2:0], write_pointer_q[DEPTH-1]};
       end
-      if (pop) begin
-        for (int g = 0; g < GROUPS; g++) begin
-          read_pointer_q[g] <= {read_pointer_q[g][DEPTH-2:0], read_pointer_q[g][DEPTH-1]};
-        end
-      end
       count_q <= count_q + COUNT_WIDTH'(write) - COUNT_WIDTH'(pop);
+    end
+  end
+
+  // The read pointer copies take a gated clock, so a late read drives one gate
+  // enable rather than an enable on every copy.
+  logic read_clk;
+
+  clk_gate u_read_gate (
+    .clk         (clk),
+    .enable      (pop | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
+      read_pointer_q <= {GROUPS{DEPTH'(1)}};
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        read_pointer_q[g] <= {read_pointer_q[g][DEPTH-2:0], read_pointer_q[g][DEPTH-1]};
+      end
     end
   end
 
