@@ -82,7 +82,7 @@ set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set name [$inst getName]
-    if {![regexp {u_slot\W*(\d)} $name -> slot]} {
+    if {![regexp {u_slot[^0-9.]*(\d)} $name -> slot]} {
         error "floorplan: SRAM $name names no slot"
     }
     if {[string match *u_num* $name]} {
@@ -172,18 +172,6 @@ puts [format "floorplan: band y %.2f to %.2f, centre column x %.2f to %.2f" $ban
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $sram_halo -halo_width_y $sram_halo
-
-# SRAM halos
-# Placement keeps out of a ring around each SRAM, as the rows that tapcell cut do.
-# The blockages are soft, since the end caps of the cut rows touch them.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    create_blockage -region [list [expr {max([um [$box xMin]] - $sram_halo, $core_left)}] \
-        [expr {max([um [$box yMin]] - $sram_halo, $core_bottom)}] \
-        [expr {min([um [$box xMax]] + $sram_halo, $core_right)}] \
-        [expr {min([um [$box yMax]] + $sram_halo, $core_top)}]] -soft
-}
 
 # Centre column density
 # The drain, IDFT and demapper gather under the LLR pins; a partial blockage keeps

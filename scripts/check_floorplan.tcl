@@ -85,7 +85,7 @@ set slot_x {}
 foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
-    if {![regexp {u_slot\W*(\d)} $name -> slot]} {
+    if {![regexp {u_slot[^0-9.]*(\d)} $name -> slot]} {
         finding "$name names no slot"
         continue
     }
