@@ -15,6 +15,16 @@ set column_density   65
 set signal_layers    {M1 M7}
 set pin_layers       {M4 M5}
 
+# Cells that repair and placement may not use, as in synthesis
+set dont_use {
+    DFFHQx4_ASAP7_75t_*
+    DFFLQx4_ASAP7_75t_*
+    DFFLQN*_ASAP7_75t_*
+    SDF*_ASAP7_75t_*
+    *x1p*_ASAP7_75t_*
+    *xp*_ASAP7_75t_*
+}
+
 # Scan swap, each flop to its scan twin
 set scan_swap {
     DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L

@@ -15,6 +15,7 @@ foreach lef $::env(LEF_FILES) {
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
+set_dont_use $dont_use
 
 # Design, from synthesis or from the stage before
 proc load_design {previous} {

@@ -237,7 +237,7 @@ proc through_buffers {net} {
         set master [[[$driver getInst] getMaster] getName]
         if {[string match *INV* $master]} {
             set inverted [expr {!$inverted}]
-        } elseif {![string match *BUF* $master]} {
+        } elseif {![string match *BUF* $master] && ![string match HB* $master]} {
             break
         }
         set net [[[$driver getInst] findITerm A] getNet]
