@@ -117,11 +117,13 @@ if {$mode eq "implement"} {
 
 # Clock domain crossing
 if {$mode ne "shift"} {
-    # The request and acknowledge levels cross through two-flop synchronizers, and address,
-    # data and read data are held until the handshake completes. One core period bounds
-    # every crossing path, so held data settles before the synchronized level can use it.
-    set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-    set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+    # The request and acknowledge levels cross through two-flop synchronizers, and
+    # address, data and read data are held until the handshake completes. The receiver
+    # reads a held value no sooner than two of its clock edges after the level that
+    # qualifies it, so two core periods bound every crossing path.
+    set crossing_bound [expr {2.0 * $core_period}]
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_cfg]
     # The receiving side never samples the crossing in the cycle it changes, so hold is void.
     set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
