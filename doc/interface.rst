@@ -117,8 +117,8 @@ Drain timing
 ~~~~~~~~~~~~
 
 Let E be the cycle in which a DRAIN command executes (see Register port). The
-first numerator read of data symbol d is issued in cycle E + 2 + d x M, and the
-last beat of that symbol is on the port in cycle E + 2 + d x M + 180. The
+first numerator read of data symbol d is issued in cycle E + 3 + d x M, and the
+last beat of that symbol is on the port in cycle E + 3 + d x M + 180. The
 latency of 180 cycles is the same for every symbol and every allocation size,
 and the decoder may schedule by it. A whole drain therefore takes 11 x M + 180
 cycles from its first read to its last beat, 972 at 6 PRB.
@@ -141,8 +141,10 @@ The word contents are given in the specification, section Memories.
 ``ctx_ld_last`` must be high with beat 414 and only then. A load whose last
 beat comes early or late sets ``ERRORS.load``, takes and discards beats up to
 and including the one with ``ctx_ld_last``, and leaves the image invalid
-(``SLOT_STATUS.valid`` low). The header of a load sets the slot's progress and
-clears ``SLOT_STATUS.broken``; its unused bits are ignored. A store sends the image in the same order with
+(``SLOT_STATUS.valid`` low). LOAD and SWAP clear the slot's valid bit when they
+start. A good load sets it again, takes the slot's progress from the header and
+clears ``SLOT_STATUS.broken``; a failed load changes neither the progress nor
+the broken bit. The header's unused bits are ignored. A store sends the image in the same order with
 ``ctx_st_last`` on beat 414 and zeros in the header's unused bits.
 
 LOAD and STORE move one beat per cycle when the neighbour keeps up. SWAP stores
@@ -166,8 +168,11 @@ that registered the request. A write takes effect from the end of cycle E, and
 a read returns the value of cycle E. The acknowledge then returns through two
 ``clk_cfg`` flops and the ``cfg_ack`` register.
 
-Addresses are byte addresses of 32-bit registers. Reads of addresses not listed
-return zero, and writes to them do nothing. Every access is acknowledged.
+Addresses are byte addresses of 32-bit registers, decoded in full. Reads of
+addresses not listed, or not a multiple of 4, return zero, and writes to them
+do nothing. Every access is acknowledged. When a clearing write to ERRORS,
+STREAM_ERRORS or DROPPED meets an event in the same cycle, the event is kept:
+the bit is set, or the counter reads 1.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -222,7 +227,8 @@ ARM      1   IDLE, image valid, configuration      ACTIVE. With fresh, repetitio
              repetitions done below R              broken is cleared. The slot takes subframes
                                                    that open from cycle E + 1 on.
 STOP     2   ACTIVE                                stop pending: the slot ends after the
-                                                   subframe in progress, or at once if none
+                                                   subframe in progress, or two cycles
+                                                   later if none is open
 DRAIN    3   IDLE, image valid, configuration      DRAINING; 12 symbols are drained
              valid, accumulators not fresh, no
              other slot DRAINING
@@ -251,7 +257,7 @@ in the first cycle that STATUS shows the slot not busy.
 Transition          Busy until
 ==================  ==========================================================================
 ACTIVE to IDLE      the last numerator or estimate write of the final subframe is in the memory
-DRAINING to IDLE    the last LLR beat has left the port, cycle E + 2 + 11 x M + 180
+DRAINING to IDLE    the last LLR beat has left the port, cycle E + 3 + 11 x M + 180
 CONTEXT to IDLE     the last load write is in the memory, or the last store beat is taken
 ==================  ==========================================================================
 
@@ -262,8 +268,8 @@ Each reset is asserted asynchronously at its pin and released through a
 two-flop synchronizer in its own domain. A reset of one domain alone returns
 that domain to its reset state while the other keeps running.
 
-A core reset returns every slot to IDLE with its image invalid, clears the
-counters and error bits, discards beats in flight and ends any drain, load or
+A core reset returns every slot to IDLE with its image invalid, returns
+CONFIG, REPS, NOISE and THRESHOLD to zero, clears the counters and error bits, discards beats in flight and ends any drain, load or
 store at once. No port accepts a transfer while the logic behind it is in reset:
 ``elem_ready``, ``ctx_ld_ready``, ``llr_valid`` and ``ctx_st_valid`` are low
 from the cycle the reset asserts until after it is released, and

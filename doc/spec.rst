@@ -242,7 +242,7 @@ Drain
 ~~~~~
 
 The drain reads symbol d's M / 4 denominator words and M / 4 numerator words in
-M cycles, starting in cycle E + 2 + d x M, and emits one element per cycle with
+M cycles, starting in cycle E + 3 + d x M, and emits one element per cycle with
 no stall. The latency from a symbol's first read to its last LLR is 180 cycles
 at every size. The pipeline takes 36 + 2M cycles, since no IDFT output exists
 before the last input, and a delay line of 144 - 2M elements after the demapper
@@ -321,10 +321,10 @@ Signal               Direction     Meaning
 ``ip_busy[s]``       from input    accesses of slot s are still in flight
 ``stream_error``     from input    pulse: one stream error
 ``dropped``          from input    pulse: one beat discarded for a slot not taking
-``drain_start``      to drain      pulse in cycle E of DRAIN, with ``drain_slot`` and its
+``drain_start``      to drain      pulse in cycle E + 1 of DRAIN, with ``drain_slot`` and its
                                    nprb, qam16, noise, threshold and LLR shift
 ``drain_done``       from drain    pulse: the last LLR of the drain is on the port
-``ctx_start``        to context    pulse in cycle E, with ``ctx_op`` (1 LOAD, 2 STORE, 3 SWAP),
+``ctx_start``        to context    pulse in cycle E + 1, with ``ctx_op`` (1 LOAD, 2 STORE, 3 SWAP),
                                    ``ctx_slot`` and that slot's header fields
 ``ctx_done``         from context  pulse: the operation is complete and its last access made
 ``ctx_load_ok``      from context  with ``ctx_done``: the loaded image is valid
