@@ -61,6 +61,7 @@ module chan_est #(
   localparam int RESULT_STAGE = WRITE_DELAY + 2 - BEAT_CYCLES;
   localparam int BUSY_CYCLES = WRITE_DELAY + 3;
   localparam logic [LANE_BITS-1:0] LAST_LANE = LANE_BITS'(LANES_PER_BEAT - 1);
+  localparam int LANE_GROUPS = LANE_WIDTH / 16;
 
   // in_first and in_last mark subframe edges, which the fixed schedule does not need
   logic unused_inputs;
@@ -139,7 +140,7 @@ module chan_est #(
   logic            est_dmrs_kind;
   logic [3:1]      track_estimate;
   logic [3:1]      track_dmrs;
-  logic [3:1][1:0] track_slot;
+  logic [2:1][1:0] track_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,7 +153,7 @@ module chan_est #(
   end
 
   always_ff @(posedge clk) begin
-    track_slot <= {track_slot[2:1], est_slot};
+    track_slot[2:1] <= {track_slot[1], est_slot};
   end
 
   // read words
@@ -162,7 +163,16 @@ module chan_est #(
   logic         estimate_gclk;
   logic         dmrs_gclk;
 
-  assign read_word = est_rdata[track_slot[3]];
+  // The slot select of the read data is copied, one copy for each group of 16 bits.
+  logic [7:0][1:0] track_slot_copy;
+
+  always_ff @(posedge clk) begin
+    track_slot_copy <= {8{track_slot[2]}};
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_read_word
+    assign read_word[16 * g +: 16] = est_rdata[track_slot_copy[g]][16 * g +: 16];
+  end
 
   clk_gate u_estimate_gate (
     .clk         (clk),
@@ -192,8 +202,8 @@ module chan_est #(
   logic [RESULT_STAGE:7]                 late_hop;
   logic [RESULT_STAGE:7][6:0]            late_pos;
   logic [RESULT_STAGE:7][LANE_BITS-1:0]  late_lane;
-  logic [8:7]                            late_first_symbol;
-  logic [8:7][2:0]                       late_k;
+  logic                                  late_first_symbol;
+  logic [2:0]                            late_k;
   logic                                  dmrs_gclk_pipe;
 
   clk_gate u_pipe_gate (
@@ -216,16 +226,33 @@ module chan_est #(
     late_hop <= {late_hop[RESULT_STAGE-1:7], early_hop[6]};
     late_pos <= {late_pos[RESULT_STAGE-1:7], early_pos[6]};
     late_lane <= {late_lane[RESULT_STAGE-1:7], early_lane[6]};
-    late_first_symbol <= {late_first_symbol[7], !early_symbol[6][0]};
-    late_k <= {late_k[7], early_fresh_hop[6] ? 3'd0 : early_k[6]};
+    late_first_symbol <= !early_symbol[6][0];
+    late_k <= early_fresh_hop[6] ? 3'd0 : early_k[6];
+  end
+
+  // Selects of stages 5, 6 and 8 are copied, one copy for each group of about 16 bits
+  // that they steer.
+  logic [1:0][1:0]                         dmrs_lane_copy;
+  logic [2*LANE_GROUPS-1:0][LANE_BITS-1:0] lane_copy;
+  logic [LANES-1:0][3:0][2:0]              k_copy;
+  logic [LANES-1:0][1:0]                   first_symbol_copy;
+
+  always_ff @(posedge early_gclk) begin
+    dmrs_lane_copy <= {2{early_pos[4][1:0]}};
+    lane_copy <= {(2 * LANE_GROUPS){early_lane[5]}};
+  end
+
+  always_ff @(posedge dmrs_gclk_pipe) begin
+    k_copy <= {(4 * LANES){late_k}};
+    first_symbol_copy <= {(2 * LANES){late_first_symbol}};
   end
 
   // conjugate DMRS value of the position in stage 5
   logic signed [15:0] dmrs_i;
   logic signed [15:0] dmrs_q;
 
-  assign dmrs_i = dmrs_word[32 * early_pos[5][1:0] +: 16];
-  assign dmrs_q = dmrs_word[32 * early_pos[5][1:0] + 16 +: 16];
+  assign dmrs_i = dmrs_word[32 * dmrs_lane_copy[0] +: 16];
+  assign dmrs_q = dmrs_word[32 * dmrs_lane_copy[1] + 16 +: 16];
 
   // per antenna: LS = sat(rnd(y g, 15)), then the filter step
   logic [LANE_WIDTH-1:0] result;
@@ -272,7 +299,8 @@ module chan_est #(
 
     // stage 6: complex sum, and the old estimate of the lane
     logic [31:0] old_word;
-    assign old_word = estimate_word[LANE_WIDTH * early_lane[6] + 32 * a +: 32];
+    assign old_word[15:0] = estimate_word[LANE_WIDTH * lane_copy[2 * a] + 32 * a +: 16];
+    assign old_word[31:16] = estimate_word[LANE_WIDTH * lane_copy[2 * a + 1] + 32 * a + 16 +: 16];
 
     assign full_sum_i = 33'(product_ii) - 33'(product_qq);
     assign full_sum_q = 33'(product_iq) + 33'(product_qi);
@@ -307,22 +335,24 @@ module chan_est #(
     logic signed [15:0] h0_shift_q;
     logic signed [15:0] ls_shift_i;
     logic signed [15:0] ls_shift_q;
-    logic [2:0]         k8;
-    assign k8 = late_k[8];
-    assign h0_shift_i = h0_i8 >>> (k8 - 3'd1);
-    assign h0_shift_q = h0_q8 >>> (k8 - 3'd1);
-    assign ls_shift_i = ls_i >>> k8;
-    assign ls_shift_q = ls_q >>> k8;
+    assign h0_shift_i = h0_i8 >>> (k_copy[a][0] - 3'd1);
+    assign h0_shift_q = h0_q8 >>> (k_copy[a][1] - 3'd1);
+    assign ls_shift_i = ls_i >>> k_copy[a][2];
+    assign ls_shift_q = ls_q >>> k_copy[a][3];
 
     always_ff @(posedge dmrs_gclk_pipe) begin
-      if (!late_first_symbol[8]) begin
+      if (!first_symbol_copy[a][0]) begin
         old_part_i <= 17'sd0;
-        old_part_q <= 17'sd0;
-      end else if (k8 == 3'd0) begin
+      end else if (k_copy[a][0] == 3'd0) begin
         old_part_i <= 17'(h0_i8);
-        old_part_q <= 17'(h0_q8);
       end else begin
         old_part_i <= (17'(h0_shift_i) + 17'sd1) >>> 1;
+      end
+      if (!first_symbol_copy[a][1]) begin
+        old_part_q <= 17'sd0;
+      end else if (k_copy[a][1] == 3'd0) begin
+        old_part_q <= 17'(h0_q8);
+      end else begin
         old_part_q <= (17'(h0_shift_q) + 17'sd1) >>> 1;
       end
       new_part_i <= (17'(ls_shift_i) + 17'sd1) >>> 1;
@@ -434,7 +464,9 @@ module chan_est #(
     out_pos <= early_pos[6];
     out_lane <= early_lane[6];
     out_data <= early_y[6];
-    out_h <= estimate_word[LANE_WIDTH * early_lane[6] +: LANE_WIDTH];
+    for (int g = 0; g < LANE_GROUPS; g++) begin
+      out_h[16 * g +: 16] <= estimate_word[LANE_WIDTH * lane_copy[LANE_GROUPS + g] + 16 * g +: 16];
+    end
     out_fresh_acc <= early_fresh_acc[6];
     out_nshift <= early_nshift[6];
   end

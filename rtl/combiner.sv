@@ -49,7 +49,7 @@ module combiner #(
   logic [5:1][6:0]           pos;
   logic [5:1][LANE_BITS-1:0] lane;
   logic [5:1]                fresh;
-  logic [3:1][3:0]           nshift;
+  logic [2:1][3:0]           nshift;
   logic                      pipe_gclk;
 
   clk_gate u_pipe_gate (
@@ -73,7 +73,7 @@ module combiner #(
     pos <= {pos[4:1], in_pos};
     lane <= {lane[4:1], in_lane};
     fresh <= {fresh[4:1], in_fresh_acc};
-    nshift <= {nshift[2:1], in_nshift};
+    nshift <= {nshift[1], in_nshift};
   end
 
   // Denominators are formed in data symbol 0 only, so their bank is gated apart.
@@ -147,41 +147,65 @@ module combiner #(
     sum_d <= lane_sum_d;
   end
 
+  // The lane and shift selects of stages 3 and 4 are copied, one copy for each
+  // half of a sum they steer.
+  logic [5:0][LANE_BITS-1:0] lane_copy;
+  logic [5:0][3:0]           nshift_copy;
+
+  always_ff @(posedge pipe_gclk) begin
+    lane_copy <= {6{lane[1]}};
+    nshift_copy <= {6{nshift[2]}};
+  end
+
   // stage 3: sums over the lanes of the beat
   logic signed [34:0] total_i;
   logic signed [34:0] total_q;
   logic [33:0]        total_d;
+  logic [34:0]        keep_i;
+  logic [34:0]        keep_q;
+  logic [33:0]        keep_d;
+
+  assign keep_i = {{17{lane_copy[1] != '0}}, {18{lane_copy[0] != '0}}};
+  assign keep_q = {{17{lane_copy[3] != '0}}, {18{lane_copy[2] != '0}}};
+  assign keep_d = {{17{lane_copy[5] != '0}}, {17{lane_copy[4] != '0}}};
 
   always_ff @(posedge pipe_gclk) begin
-    if (lane[2] == '0) begin
-      total_i <= sum_i;
-      total_q <= sum_q;
-    end else begin
-      total_i <= total_i + sum_i;
-      total_q <= total_q + sum_q;
-    end
+    total_i <= signed'(total_i & keep_i) + sum_i;
+    total_q <= signed'(total_q & keep_q) + sum_q;
   end
 
   always_ff @(posedge denominator_gclk) begin
-    if (lane[2] == '0) begin
-      total_d <= sum_d;
-    end else begin
-      total_d <= total_d + sum_d;
-    end
+    total_d <= (total_d & keep_d) + sum_d;
   end
 
   // stage 4: shift to one bit above the rounding point
   logic signed [19:0] shifted_i;
   logic signed [19:0] shifted_q;
   logic [33:0]        shifted_d;
+  // each copy of the shift feeds one half of the result
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [34:0] shifted_i_low;
+  logic signed [34:0] shifted_i_high;
+  logic signed [34:0] shifted_q_low;
+  logic signed [34:0] shifted_q_high;
+  logic [33:0]        shifted_d_low;
+  logic [33:0]        shifted_d_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign shifted_i_low = total_i >>> (15 + 32'(nshift_copy[0]));
+  assign shifted_i_high = total_i >>> (15 + 32'(nshift_copy[1]));
+  assign shifted_q_low = total_q >>> (15 + 32'(nshift_copy[2]));
+  assign shifted_q_high = total_q >>> (15 + 32'(nshift_copy[3]));
+  assign shifted_d_low = total_d >> nshift_copy[4];
+  assign shifted_d_high = total_d >> nshift_copy[5];
 
   always_ff @(posedge pipe_gclk) begin
-    shifted_i <= 20'(total_i >>> (15 + 32'(nshift[3])));
-    shifted_q <= 20'(total_q >>> (15 + 32'(nshift[3])));
+    shifted_i <= {shifted_i_high[19:10], shifted_i_low[9:0]};
+    shifted_q <= {shifted_q_high[19:10], shifted_q_low[9:0]};
   end
 
   always_ff @(posedge denominator_gclk) begin
-    shifted_d <= total_d >> nshift[3];
+    shifted_d <= {shifted_d_high[33:17], shifted_d_low[16:0]};
   end
 
   // stage 5: round half up and saturate, into the lane of the group word
@@ -283,7 +307,7 @@ module combiner #(
   logic            num_denominator_kind;
   logic [3:1]      track_numerator;
   logic [3:1]      track_denominator;
-  logic [3:1][1:0] track_slot;
+  logic [2:1][1:0] track_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,7 +320,7 @@ module combiner #(
   end
 
   always_ff @(posedge clk) begin
-    track_slot <= {track_slot[2:1], num_slot};
+    track_slot <= {track_slot[1], num_slot};
   end
 
   logic [127:0] read_word;
@@ -305,7 +329,16 @@ module combiner #(
   logic         old_numerator_gclk;
   logic         old_denominator_gclk;
 
-  assign read_word = num_rdata[track_slot[3]];
+  // The slot select of the read data is copied, one copy for each group of 16 bits.
+  logic [7:0][1:0] track_slot_copy;
+
+  always_ff @(posedge clk) begin
+    track_slot_copy <= {8{track_slot[2]}};
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_read_word
+    assign read_word[16 * g +: 16] = num_rdata[track_slot_copy[g]][16 * g +: 16];
+  end
 
   clk_gate u_old_numerator_gate (
     .clk         (clk),
@@ -331,12 +364,21 @@ module combiner #(
 
   // stage 6: numerator sums; stage 7: denominator sums
   logic       denominator_pending;
-  logic       denominator_fresh;
   logic [1:0] denominator_slot;
   logic [7:0] denominator_word;
 
   logic [127:0] new_numerator;
   logic [127:0] new_denominator;
+
+  // The fresh and write selects of stages 5 and 6 are copied, one copy for each
+  // group of 16 bits.
+  logic [7:0] fresh_copy;
+  logic [7:0] denominator_fresh_copy;
+  logic [7:0] pending_copy;
+
+  always_ff @(posedge pipe_gclk) begin
+    fresh_copy <= {8{fresh[4]}};
+  end
 
   for (genvar p = 0; p < 4; p++) begin : g_accumulate
     for (genvar part = 0; part < 2; part++) begin : g_part
@@ -347,7 +389,7 @@ module combiner #(
       assign add_value = group_numerator[p][16 * part +: 16];
       assign total = 17'(old_value) + 17'(add_value);
       always_comb begin
-        if (fresh[5]) begin
+        if (fresh_copy[2 * p + part]) begin
           new_numerator[32 * p + 16 * part +: 16] = add_value;
         end else if (total > 17'sd32767) begin
           new_numerator[32 * p + 16 * part +: 16] = 16'h7fff;
@@ -361,13 +403,15 @@ module combiner #(
 
     logic [32:0] denominator_total;
     assign denominator_total = 33'(old_denominator[32 * p +: 32]) + 33'(group_denominator[p]);
-    always_comb begin
-      if (denominator_fresh) begin
-        new_denominator[32 * p +: 32] = group_denominator[p];
-      end else if (denominator_total[32]) begin
-        new_denominator[32 * p +: 32] = 32'hffff_ffff;
-      end else begin
-        new_denominator[32 * p +: 32] = denominator_total[31:0];
+    for (genvar part = 0; part < 2; part++) begin : g_half
+      always_comb begin
+        if (denominator_fresh_copy[2 * p + part]) begin
+          new_denominator[32 * p + 16 * part +: 16] = group_denominator[p][16 * part +: 16];
+        end else if (denominator_total[32]) begin
+          new_denominator[32 * p + 16 * part +: 16] = 16'hffff;
+        end else begin
+          new_denominator[32 * p + 16 * part +: 16] = denominator_total[16 * part +: 16];
+        end
       end
     end
   end
@@ -382,8 +426,9 @@ module combiner #(
   end
 
   always_ff @(posedge clk) begin
+    pending_copy <= {8{group_done && group_first_symbol}};
     if (group_done) begin
-      denominator_fresh <= fresh[5];
+      denominator_fresh_copy <= {8{fresh[5]}};
       denominator_slot <= slot[5];
       denominator_word <= 8'd216 + 8'(pos[5][6:2]);
     end
@@ -402,7 +447,9 @@ module combiner #(
   );
 
   always_ff @(posedge write_gclk) begin
-    num_wdata <= denominator_pending ? new_denominator : new_numerator;
+    for (int g = 0; g < 8; g++) begin
+      num_wdata[16 * g +: 16] <= pending_copy[g] ? new_denominator[16 * g +: 16] : new_numerator[16 * g +: 16];
+    end
   end
 
   always_ff @(posedge clk) begin

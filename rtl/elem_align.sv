@@ -55,6 +55,10 @@ module elem_align #(
   localparam int FRAME_CYCLES = (LANES == 2) ? 9 : 16;
   localparam logic [LANE_BITS-1:0] LAST_LANE = LANE_BITS'(BEAT_CYCLES - 1);
 
+  // Wide selects are copied, one copy for each group of 16 bits they steer.
+  localparam int DATA_GROUPS = 128 / 16;
+  localparam int LANE_GROUPS = LANE_WIDTH / 16;
+
   // pin registers
   logic         ready_q;
   logic         transfer;
@@ -92,6 +96,7 @@ module elem_align #(
   logic [1:0]        entry_gclk;
   logic              write_ptr;
   logic              read_ptr;
+  logic [DATA_GROUPS-1:0] read_copy;
   logic [1:0]        count;
   logic [1:0]        count_next;
   logic              pop;
@@ -124,6 +129,7 @@ module elem_align #(
     if (!rst_n) begin
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
+      read_copy <= '0;
       count <= 2'd0;
       ready_q <= 1'b0;
     end else begin
@@ -132,6 +138,7 @@ module elem_align #(
       end
       if (pop) begin
         read_ptr <= !read_ptr;
+        read_copy <= ~read_copy;
       end
       count <= count_next;
       ready_q <= (3'(count_next) + 3'(ready_q)) <= 3'd1;
@@ -153,7 +160,9 @@ module elem_align #(
   logic         in_order;
 
   assign head_tag = entry_tag[read_ptr];
-  assign head_data = entry_data[read_ptr];
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_head
+    assign head_data[16 * g +: 16] = entry_data[read_copy[g]][16 * g +: 16];
+  end
   assign head_valid = (count != 2'd0);
   assign head_hop = head_tag[13];
   assign head_slot = head_tag[12:11];
@@ -173,6 +182,8 @@ module elem_align #(
   logic         fresh_hop_q;
   logic [2:0]   k_q;
   logic [3:0]   nshift_q;
+  logic [2:0]   start_q;
+  logic [2:0]   nprb_q;
   logic [6:0]   window_low;
   logic [7:0]   window_high;
 
@@ -184,19 +195,15 @@ module elem_align #(
 
   // slot configuration of the head beat, used when it opens a subframe
   logic [2:0]   start_select;
-  logic [2:0]   nprb_select;
-  logic [6:0]   low_select;
-  logic [7:0]   high_select;
 
   assign start_select = head_hop ? slot_start1[head_slot] : slot_start0[head_slot];
-  assign nprb_select = slot_nprb[head_slot];
-  assign low_select = 7'(start_select) * 7'd12;
-  assign high_select = (8'(start_select) + 8'(nprb_select)) * 8'd12;
 
   // issue grid
   logic                 mode_dmrs;
   logic [3:0]           phase;
   logic [LANE_BITS-1:0] lane_q;
+  logic [LANE_BITS-1:0] lane_next;
+  logic [LANE_GROUPS-1:0][LANE_BITS-1:0] lane_copy;
   logic                 hold_q;
   logic                 slot_ready;
 
@@ -278,8 +285,8 @@ module elem_align #(
       fresh_hop_q <= 1'b0;
       k_q <= 3'd0;
       nshift_q <= 4'd0;
-      window_low <= 7'd0;
-      window_high <= 8'd0;
+      start_q <= 3'd0;
+      nprb_q <= 3'd0;
     end else begin
       if (act_open || act_open_drop) begin
         sf_active <= 1'b1;
@@ -296,10 +303,16 @@ module elem_align #(
         fresh_hop_q <= slot_fresh[head_slot][32'(head_hop) + 1];
         k_q <= slot_k[head_slot];
         nshift_q <= slot_nshift[head_slot];
-        window_low <= low_select;
-        window_high <= high_select;
+        start_q <= start_select;
+        nprb_q <= slot_nprb[head_slot];
       end
     end
+  end
+
+  // The window is ready two cycles after the open, in time for the next beat.
+  always_ff @(posedge clk) begin
+    window_low <= 7'(start_q) * 7'd12;
+    window_high <= (8'(start_q) + 8'(nprb_q)) * 8'd12;
   end
 
   // Grid: data beats start at phase 0 of a free-running 4 / LANES cycle count,
@@ -310,6 +323,7 @@ module elem_align #(
       mode_dmrs <= 1'b1;
       phase <= 4'd0;
       lane_q <= '0;
+      lane_copy <= '0;
       hold_q <= 1'b0;
     end else begin
       if (mode_dmrs) begin
@@ -328,16 +342,23 @@ module elem_align #(
         phase <= phase + 4'd1;
       end
 
-      if (issue) begin
-        lane_q <= LANE_BITS'(1);
-      end else if (last_lane) begin
-        lane_q <= '0;
-      end else if (lane_q != '0) begin
-        lane_q <= lane_q + LANE_BITS'(1);
-      end
+      lane_q <= lane_next;
+      lane_copy <= {LANE_GROUPS{lane_next}};
 
       // A new check waits a cycle after a break or error, so that the slot state sees the event first.
       hold_q <= act_error || act_break;
+    end
+  end
+
+  always_comb begin
+    if (issue) begin
+      lane_next = LANE_BITS'(1);
+    end else if (last_lane) begin
+      lane_next = '0;
+    end else if (lane_q != '0) begin
+      lane_next = lane_q + LANE_BITS'(1);
+    end else begin
+      lane_next = '0;
     end
   end
 
@@ -365,12 +386,10 @@ module elem_align #(
   // lanes out
   logic                  in_window;
   logic [6:0]            position;
-  logic [LANE_BITS-1:0]  lane_select;
 
   assign in_window = act_open ? (start_select == 3'd0) :
                      ((head_subcarrier >= window_low) && (8'(head_subcarrier) < window_high));
   assign position = act_open ? 7'd0 : (head_subcarrier - window_low);
-  assign lane_select = issue ? '0 : lane_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -395,9 +414,12 @@ module elem_align #(
       out_k <= act_open ? slot_k[head_slot] : k_q;
       out_nshift <= act_open ? slot_nshift[head_slot] : nshift_q;
     end
+    // lane_q is zero whenever a beat issues
     if (issue || lane_q != '0) begin
-      out_lane <= lane_select;
-      out_data <= head_data[32'(lane_select) * LANE_WIDTH +: LANE_WIDTH];
+      out_lane <= lane_q;
+      for (int g = 0; g < LANE_GROUPS; g++) begin
+        out_data[16 * g +: 16] <= head_data[32'(lane_copy[g]) * LANE_WIDTH + 16 * g +: 16];
+      end
     end
   end
 
