@@ -6,6 +6,8 @@
     "rtl/clk_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/rst_sync.sv",
+    "rtl/skid_buffer.sv",
+    "rtl/store_fifo.sv",
     "rtl/cfg_port.sv",
     "rtl/cfg_regs.sv",
     "rtl/ctx_port.sv",
@@ -14,26 +16,59 @@
     "rtl/chan_est.sv",
     "rtl/combiner.sv",
     "rtl/recip.sv",
+    "rtl/normalize.sv",
+    "rtl/idft_twiddle.sv",
+    "rtl/idft_mac.sv",
+    "rtl/idft_tbank.sv",
+    "rtl/idft_engine12.sv",
     "rtl/idft.sv",
     "rtl/demap.sv",
+    "rtl/delay_line.sv",
     "rtl/drain.sv",
     "rtl/pusch_rx.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "clk_cfg", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": null,
   "spec": "doc/spec.rst",
   "model": "model/pusch_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": null},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

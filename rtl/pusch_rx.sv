@@ -111,6 +111,7 @@ module pusch_rx #(
   logic                  sf_done;
   logic                  sf_broken;
   logic [1:0]            sf_slot;
+  logic                  sf_hop;
   logic [3:0]            ip_busy;
   logic                  stream_error;
   logic                  dropped;
@@ -182,6 +183,7 @@ module pusch_rx #(
     .sf_done         (sf_done),
     .sf_broken       (sf_broken),
     .sf_slot         (sf_slot),
+    .sf_hop          (sf_hop),
     .ip_busy         (ip_busy),
     .stream_error    (stream_error),
     .dropped         (dropped),
@@ -206,12 +208,14 @@ module pusch_rx #(
   );
 
   // input path
+  localparam int LANE_BITS = (LANES == 1) ? 2 : 1;
+
   logic                    align_valid;
   logic [1:0]              align_slot;
   logic                    align_hop;
   logic [3:0]              align_symbol;
   logic [6:0]              align_pos;
-  logic                    align_lane;
+  logic [LANE_BITS-1:0]    align_lane;
   logic [32*LANES-1:0]     align_data;
   logic                    align_first;
   logic                    align_last;
@@ -239,6 +243,7 @@ module pusch_rx #(
     .sf_done         (sf_done),
     .sf_broken       (sf_broken),
     .sf_slot         (sf_slot),
+    .sf_hop          (sf_hop),
     .stream_error    (stream_error),
     .dropped         (dropped),
     .out_valid       (align_valid),
@@ -262,7 +267,7 @@ module pusch_rx #(
   logic [1:0]              est_slot;
   logic [3:0]              est_symbol;
   logic [6:0]              est_pos;
-  logic                    est_lane;
+  logic [LANE_BITS-1:0]    est_lane;
   logic [32*LANES-1:0]     est_data;
   logic [32*LANES-1:0]     est_h;
   logic                    est_fresh_acc;
