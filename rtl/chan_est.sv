@@ -24,8 +24,11 @@ module chan_est #(
   input  logic [6:0]            in_pos,
   input  logic [LANE_BITS-1:0]  in_lane,
   input  logic [LANE_WIDTH-1:0] in_data,
+  // subframe edges, which the fixed schedule does not need
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  in_first,
   input  logic                  in_last,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  in_fresh_acc,
   input  logic                  in_fresh_hop,
   input  logic [2:0]            in_k,
@@ -62,10 +65,6 @@ module chan_est #(
   localparam int BUSY_CYCLES = WRITE_DELAY + 3;
   localparam logic [LANE_BITS-1:0] LAST_LANE = LANE_BITS'(LANES_PER_BEAT - 1);
   localparam int LANE_GROUPS = LANE_WIDTH / 16;
-
-  // in_first and in_last mark subframe edges, which the fixed schedule does not need
-  logic unused_inputs;
-  assign unused_inputs = in_first ^ in_last;
 
   function automatic logic signed [15:0] saturate16(input logic signed [23:0] value);
     if (value > 24'sd32767) begin

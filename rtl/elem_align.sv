@@ -91,15 +91,15 @@ module elem_align #(
   end
 
   // skid buffer
-  logic [1:0][15:0]  entry_tag;
-  logic [1:0][127:0] entry_data;
-  logic [1:0]        entry_gclk;
-  logic              write_ptr;
-  logic              read_ptr;
+  logic [1:0][15:0]       entry_tag;
+  logic [1:0][127:0]      entry_data;
+  logic [1:0]             entry_gclk;
+  logic                   write_ptr;
+  logic                   read_ptr;
   logic [DATA_GROUPS-1:0] read_copy;
-  logic [1:0]        count;
-  logic [1:0]        count_next;
-  logic              pop;
+  logic [1:0]             count;
+  logic [1:0]             count_next;
+  logic                   pop;
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     clk_gate u_entry_gate (
