@@ -80,15 +80,27 @@ next subframe opens. Beats that arrive while no subframe is open are discarded
 without a count. A subframe cut short by a new one (or by an error) is closed as
 broken: it sets ``SLOT_STATUS.broken`` and is not counted as a repetition.
 
-A subframe is taken by its slot when the slot is ACTIVE and accepting at the
-cycle its first beat is checked. Otherwise every beat of it is discarded and
-counted in ``DROPPED``. ARM executed in the same cycle as that check leaves the
-outcome free; one cycle earlier the subframe is taken.
+A malformed beat is a stream error even when no subframe is open. Beats of a
+subframe that is not taken are checked too, and an out-of-order beat among them
+is a stream error, but such a subframe is never reported as broken.
+
+A subframe is taken by its slot when the slot is ACTIVE and accepting in the
+cycle its first beat is checked, which is the cycle the beat issues to the
+estimator. Otherwise every beat of it is discarded and counted in ``DROPPED``.
+ARM executed in the same cycle as that check leaves the outcome free; one cycle
+earlier the subframe is taken. After a break or an error the check waits one
+cycle, so that the next subframe sees the slot's state after the break.
 
 With ``LANES`` = 2 the block takes one beat every two cycles during data
 symbols and four beats every nine cycles during DMRS symbols, so a subframe
 takes 2 x 72 x 9 / 4 + 12 x 72 x 2 = 2,052 cycles when ``elem_valid`` is held
-high.
+high (4,032 at ``LANES`` = 1). Beats are issued on a fixed grid: data beats on a
+free-running grid of 4 / L cycles, DMRS beats in a free-running frame of 9
+cycles (16 at L = 1) in which the beat of subcarrier c goes at frame cycle
+(4 / L) x (c mod 4). A DMRS beat that arrives late for its place waits for the
+same place in the next frame, so gaps in the stream can cost up to one frame
+each. Beats that are discarded (no subframe open, after an error, or for a slot
+not taking) leave at one per cycle.
 
 LLR beat
 --------
