@@ -1,0 +1,64 @@
+// First-stage IDFT row: X x W accumulated into one ring entry per column k2
+module idft_mac (
+  input  logic               clk,
+  input  logic               ring_clk,
+  input  logic signed [15:0] x_i,
+  input  logic signed [15:0] x_q,
+  input  logic signed [15:0] w_cos,
+  input  logic signed [15:0] w_sin,
+  input  logic               first,
+  output logic signed [34:0] acc_i,
+  output logic signed [34:0] acc_q
+);
+
+  // The ring holds the twelve partial sums of this row, one per column k2.
+  // An element adds its product to the oldest entry, which belongs to its
+  // column, and the sum enters as the newest. The first block of a symbol
+  // starts from zero. Sums stay exact, 35 bits for six products.
+  localparam int DEPTH = 12;
+  localparam int HALF = 18;
+
+  logic signed [30:0] product_ic;
+  logic signed [30:0] product_qs;
+  logic signed [30:0] product_is;
+  logic signed [30:0] product_qc;
+  logic [3:0]         first_copy;
+  logic signed [34:0] ring_i [DEPTH];
+  logic signed [34:0] ring_q [DEPTH];
+  logic [34:0]        head_i;
+  logic [34:0]        head_q;
+  logic signed [34:0] sum_i;
+  logic signed [34:0] sum_q;
+
+  // products
+  always_ff @(posedge clk) begin
+    product_ic <= 31'(x_i * w_cos);
+    product_qs <= 31'(x_q * w_sin);
+    product_is <= 31'(x_i * w_sin);
+    product_qc <= 31'(x_q * w_cos);
+    first_copy <= {4{first}};
+  end
+
+  // the first block of a symbol clears its column
+  assign head_i[HALF-1:0] = first_copy[0] ? '0 : ring_i[DEPTH-1][HALF-1:0];
+  assign head_i[34:HALF] = first_copy[1] ? '0 : ring_i[DEPTH-1][34:HALF];
+  assign head_q[HALF-1:0] = first_copy[2] ? '0 : ring_q[DEPTH-1][HALF-1:0];
+  assign head_q[34:HALF] = first_copy[3] ? '0 : ring_q[DEPTH-1][34:HALF];
+
+  assign sum_i = signed'(head_i) + 35'(product_ic) - 35'(product_qs);
+  assign sum_q = signed'(head_q) + 35'(product_is) + 35'(product_qc);
+
+  // ring of partial sums
+  always_ff @(posedge ring_clk) begin
+    ring_i[0] <= sum_i;
+    ring_q[0] <= sum_q;
+    for (int k = 1; k < DEPTH; k++) begin
+      ring_i[k] <= ring_i[k-1];
+      ring_q[k] <= ring_q[k-1];
+    end
+  end
+
+  assign acc_i = ring_i[0];
+  assign acc_q = ring_q[0];
+
+endmodule
