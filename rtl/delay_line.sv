@@ -16,7 +16,8 @@ module delay_line #(
 
   assign segment_out[0] = in;
 
-  // Segments past the tap have their clock stopped.
+  // Segments past the tap have their clock stopped. Odd stages hold the
+  // complement, so the inverting flops need no inverters between them.
   for (genvar s = 0; s < SEGMENTS; s++) begin : g_segment
     logic             segment_clk;
     logic [WIDTH-1:0] stage [LENGTH];
@@ -31,11 +32,11 @@ module delay_line #(
     always_ff @(posedge segment_clk) begin
       stage[0] <= segment_out[s];
       for (int k = 1; k < LENGTH; k++) begin
-        stage[k] <= stage[k-1];
+        stage[k] <= ~stage[k-1];
       end
     end
 
-    assign segment_out[s+1] = stage[LENGTH-1];
+    assign segment_out[s+1] = LENGTH % 2 == 0 ? ~stage[LENGTH-1] : stage[LENGTH-1];
   end
 
   // tap select, one-hot

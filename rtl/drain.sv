@@ -215,7 +215,8 @@ module drain (
     end
   end
 
-  // numerator lane, delayed to meet its reciprocal
+  // numerator lane, delayed to meet its reciprocal; odd stages hold the
+  // complement, so the inverting flops need no inverters between them
   logic [31:0] num_pick;
   logic [31:0] num_delay [8];
 
@@ -234,7 +235,7 @@ module drain (
   always_ff @(posedge run_clk) begin
     num_delay[0] <= num_pick;
     for (int k = 1; k < 8; k++) begin
-      num_delay[k] <= num_delay[k-1];
+      num_delay[k] <= ~num_delay[k-1];
     end
   end
 
@@ -264,13 +265,15 @@ module drain (
   );
 
   // normalizing multiply
-  logic signed [15:0] x_i;
-  logic signed [15:0] x_q;
+  logic [5:0][15:0] x_i;
+  logic [5:0][15:0] x_q;
 
-  normalize u_normalize (
+  normalize #(
+    .COPIES (6)
+  ) u_normalize (
     .clk   (run_clk),
-    .num_i (signed'(num_delay[7][15:0])),
-    .num_q (signed'(num_delay[7][31:16])),
+    .num_i (signed'(~num_delay[7][15:0])),
+    .num_q (signed'(~num_delay[7][31:16])),
     .r     (reciprocal),
     .e     (exponent),
     .x_i   (x_i),

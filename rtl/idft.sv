@@ -8,8 +8,8 @@ module idft (
   input  logic [2:0]         nprb,
   input  logic               early_valid,
   input  logic               x_valid,
-  input  logic signed [15:0] x_i,
-  input  logic signed [15:0] x_q,
+  input  logic [5:0][15:0]   x_i,
+  input  logic [5:0][15:0]   x_q,
   output logic signed [15:0] z_i,
   output logic signed [15:0] z_q
 );
@@ -135,8 +135,8 @@ module idft (
     idft_mac u_mac (
       .clk      (run_clk),
       .ring_clk (ring_clk),
-      .x_i      (x_i),
-      .x_q      (x_q),
+      .x_i      (signed'(x_i[r])),
+      .x_q      (signed'(x_q[r])),
       .w_cos    (w_cos[r]),
       .w_sin    (w_sin[r]),
       .first    (x_first),
@@ -148,7 +148,8 @@ module idft (
     assign acc_q[r-1] = row_acc_q;
   end
 
-  // row 0 sums X alone, one cycle late to match the other rows
+  // row 0 sums X alone, one cycle late to match the other rows. Odd ring
+  // stages hold the complement, as in the other rows.
   logic signed [15:0] x0_i;
   logic signed [15:0] x0_q;
   logic [1:0]         x0_first;
@@ -156,17 +157,17 @@ module idft (
   logic signed [18:0] ring0_q [12];
 
   always_ff @(posedge run_clk) begin
-    x0_i <= x_i;
-    x0_q <= x_q;
+    x0_i <= signed'(x_i[0]);
+    x0_q <= signed'(x_q[0]);
     x0_first <= {2{x_first}};
   end
 
   always_ff @(posedge ring_clk) begin
-    ring0_i[0] <= (x0_first[0] ? 19'sd0 : ring0_i[11]) + 19'(x0_i);
-    ring0_q[0] <= (x0_first[1] ? 19'sd0 : ring0_q[11]) + 19'(x0_q);
+    ring0_i[0] <= (x0_first[0] ? 19'sd0 : ~ring0_i[11]) + 19'(x0_i);
+    ring0_q[0] <= (x0_first[1] ? 19'sd0 : ~ring0_q[11]) + 19'(x0_q);
     for (int k = 1; k < 12; k++) begin
-      ring0_i[k] <= ring0_i[k-1];
-      ring0_q[k] <= ring0_q[k-1];
+      ring0_i[k] <= ~ring0_i[k-1];
+      ring0_q[k] <= ~ring0_q[k-1];
     end
   end
 

@@ -49,16 +49,17 @@ module idft_engine12 (
   logic signed [35:0] total_i;
   logic signed [35:0] total_q;
 
-  // column in k2 order, the newest value straight from the head
+  // column in k2 order, the newest value straight from the head; odd stages
+  // hold the complement
   always_ff @(posedge data_clk) begin
     column[0] <= head;
     for (int k = 1; k < 11; k++) begin
-      column[k] <= column[k-1];
+      column[k] <= ~column[k-1];
     end
   end
 
   for (genvar k = 0; k < 11; k++) begin : g_value
-    assign value[k] = column[10-k];
+    assign value[k] = k % 2 == 0 ? column[10-k] : ~column[10-k];
   end
   assign value[11] = head;
 

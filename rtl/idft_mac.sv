@@ -14,7 +14,9 @@ module idft_mac (
   // The ring holds the twelve partial sums of this row, one per column k2.
   // An element adds its product to the oldest entry, which belongs to its
   // column, and the sum enters as the newest. The first block of a symbol
-  // starts from zero. Sums stay exact, 35 bits for six products.
+  // starts from zero. Sums stay exact, 35 bits for six products. Odd ring
+  // stages hold the complement, so the library's inverting flops chain
+  // without inverters.
   localparam int DEPTH = 12;
   localparam int HALF = 18;
 
@@ -40,10 +42,10 @@ module idft_mac (
   end
 
   // the first block of a symbol clears its column
-  assign head_i[HALF-1:0] = first_copy[0] ? '0 : ring_i[DEPTH-1][HALF-1:0];
-  assign head_i[34:HALF] = first_copy[1] ? '0 : ring_i[DEPTH-1][34:HALF];
-  assign head_q[HALF-1:0] = first_copy[2] ? '0 : ring_q[DEPTH-1][HALF-1:0];
-  assign head_q[34:HALF] = first_copy[3] ? '0 : ring_q[DEPTH-1][34:HALF];
+  assign head_i[HALF-1:0] = first_copy[0] ? '0 : ~ring_i[DEPTH-1][HALF-1:0];
+  assign head_i[34:HALF] = first_copy[1] ? '0 : ~ring_i[DEPTH-1][34:HALF];
+  assign head_q[HALF-1:0] = first_copy[2] ? '0 : ~ring_q[DEPTH-1][HALF-1:0];
+  assign head_q[34:HALF] = first_copy[3] ? '0 : ~ring_q[DEPTH-1][34:HALF];
 
   assign sum_i = signed'(head_i) + 35'(product_ic) - 35'(product_qs);
   assign sum_q = signed'(head_q) + 35'(product_is) + 35'(product_qc);
@@ -53,8 +55,8 @@ module idft_mac (
     ring_i[0] <= sum_i;
     ring_q[0] <= sum_q;
     for (int k = 1; k < DEPTH; k++) begin
-      ring_i[k] <= ring_i[k-1];
-      ring_q[k] <= ring_q[k-1];
+      ring_i[k] <= ~ring_i[k-1];
+      ring_q[k] <= ~ring_q[k-1];
     end
   end
 

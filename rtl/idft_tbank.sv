@@ -15,6 +15,8 @@ module idft_tbank (
   // row 0. Outside the last block a row tail takes the head of the next row,
   // so row 0 delivers t in the order n1, k2 that the second stage needs. The
   // last row of a symbol leaves row 0 while the next symbol enters behind it.
+  // Entries alternate in polarity, the tail holding the true value and the
+  // head its complement, so the inverting flops need no inverters.
   localparam int ROWS = 6;
   localparam int DEPTH = 12;
 
@@ -51,7 +53,7 @@ module idft_tbank (
 
     always_ff @(posedge row_clk[r]) begin
       for (int k = 0; k < DEPTH - 1; k++) begin
-        entry[k] <= entry[k+1];
+        entry[k] <= ~entry[k+1];
       end
       if (r == ROWS - 1 || write[2*r]) begin
         entry[DEPTH-1][15:0] <= rounded[r][15:0];
@@ -65,7 +67,7 @@ module idft_tbank (
       end
     end
 
-    assign row_head[r] = entry[0];
+    assign row_head[r] = ~entry[0];
   end
 
   assign head = row_head[0];

@@ -12,26 +12,22 @@ module idft_twiddle (
 
   // The angle is kept as quadrant and offset (0 to 179 half-degrees), with
   // 180 - offset beside it, so both table addresses come straight from
-  // registers. Each address has three copies, one per third of the table bits.
-  localparam int COPIES = 3;
-
+  // registers, one for each table.
   logic [1:0]        quadrant;
-  logic [7:0]        offset [COPIES];
-  logic [7:0]        offset_back [COPIES];
+  logic [7:0]        offset;
+  logic [7:0]        offset_back;
   logic [8:0]        offset_sum;
   logic              wrap;
-  logic [14:0]       magnitude_front;
-  logic [14:0]       magnitude_back;
-  logic [15:0]       lookup_front [COPIES];
-  logic [15:0]       lookup_back [COPIES];
-  logic [14:0]       table_front;
-  logic [14:0]       table_back;
+  logic [15:0]       lookup_front;
+  logic [15:0]       lookup_back;
+  logic [15:0]       table_front;
+  logic [15:0]       table_back;
   logic [1:0]        table_quadrant;
   logic signed [15:0] front;
   logic signed [15:0] back;
 
   // angle step
-  assign offset_sum = {1'b0, offset[0]} + {3'b000, increment};
+  assign offset_sum = {1'b0, offset} + {3'b000, increment};
   assign wrap = offset_sum >= 9'd180;
 
   always_ff @(posedge clk) begin
@@ -42,39 +38,34 @@ module idft_twiddle (
     end
   end
 
-  for (genvar c = 0; c < COPIES; c++) begin : g_address
-    always_ff @(posedge clk) begin
-      if (clear) begin
-        offset[c] <= 8'd0;
-        offset_back[c] <= 8'd180;
-      end else if (advance) begin
-        if (wrap) begin
-          offset[c] <= offset[c] + {2'b00, increment} - 8'd180;
-          offset_back[c] <= offset_back[c] - {2'b00, increment} + 8'd180;
-        end else begin
-          offset[c] <= offset[c] + {2'b00, increment};
-          offset_back[c] <= offset_back[c] - {2'b00, increment};
-        end
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      offset <= 8'd0;
+      offset_back <= 8'd180;
+    end else if (advance) begin
+      if (wrap) begin
+        offset <= offset + {2'b00, increment} - 8'd180;
+        offset_back <= offset_back - {2'b00, increment} + 8'd180;
+      end else begin
+        offset <= offset + {2'b00, increment};
+        offset_back <= offset_back - {2'b00, increment};
       end
     end
-
-    assign lookup_front[c] = cos_quarter(offset[c]);
-    assign lookup_back[c] = cos_quarter(offset_back[c]);
   end
 
   // table lookup
-  assign magnitude_front = {lookup_front[2][14:10], lookup_front[1][9:5], lookup_front[0][4:0]};
-  assign magnitude_back = {lookup_back[2][14:10], lookup_back[1][9:5], lookup_back[0][4:0]};
+  assign lookup_front = cos_quarter(offset);
+  assign lookup_back = cos_quarter(offset_back);
 
   always_ff @(posedge clk) begin
-    table_front <= magnitude_front;
-    table_back <= magnitude_back;
+    table_front <= lookup_front;
+    table_back <= lookup_back;
     table_quadrant <= quadrant;
   end
 
-  // quadrant signs
-  assign front = signed'({1'b0, table_front});
-  assign back = signed'({1'b0, table_back});
+  // quadrant signs; table values are below 2^15
+  assign front = signed'(table_front);
+  assign back = signed'(table_back);
 
   always_ff @(posedge clk) begin
     case (table_quadrant)

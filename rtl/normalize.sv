@@ -1,12 +1,14 @@
 // Normalizing multiply X = sat(rnd(numerator x r x 2^12, e), 16), in three stages
-module normalize (
+module normalize #(
+  parameter int COPIES = 6
+) (
   input  logic               clk,
   input  logic signed [15:0] num_i,
   input  logic signed [15:0] num_q,
   input  logic [15:0]        r,
   input  logic [4:0]         e,
-  output logic signed [15:0] x_i,
-  output logic signed [15:0] x_q
+  output logic [COPIES-1:0][15:0] x_i,
+  output logic [COPIES-1:0][15:0] x_q
 );
 
   // With r of 2^15 or more, a nonzero product saturates whenever e is 12 or
@@ -56,10 +58,16 @@ module normalize (
     shift_2 <= shift_1;
   end
 
-  // shift and saturation
+  // shift and saturation, one copy of X for each IDFT row
+  logic [15:0] scaled_i;
+  logic [15:0] scaled_q;
+
+  assign scaled_i = scale(biased_i, shift_2[0]);
+  assign scaled_q = scale(biased_q, shift_2[1]);
+
   always_ff @(posedge clk) begin
-    x_i <= scale(biased_i, shift_2[0]);
-    x_q <= scale(biased_q, shift_2[1]);
+    x_i <= {COPIES{scaled_i}};
+    x_q <= {COPIES{scaled_q}};
   end
 
 endmodule
