@@ -25,8 +25,9 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core holds the cells after the scan swap with room for repair, the taps and the
-# SRAMs at the target utilization. The taps are counted on a first outline without them.
+# The core holds the SRAMs, the taps and the cells after the scan swap and the growth
+# in placement, at the target utilization. The taps are counted on a first outline
+# without them.
 proc make_outline {area} {
     global aspect_ratio core_margin row_height site_width core_width core_height
     set a $aspect_ratio
@@ -59,7 +60,7 @@ proc remove_taps {} {
         }
     }
 }
-set std_area [expr {($cell_area + $swap_area) * (1.0 + $repair_allowance)}]
+set std_area [expr {($cell_area + $swap_area) * (1.0 + $placement_growth)}]
 make_outline [expr {($std_area + $macro_area) / $utilization}]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 set taps [tap_area]
@@ -210,6 +211,6 @@ place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 
 # Report
 set tap_total [tap_area]
-puts [format "floorplan: taps %.1f um2, estimated utilization after repair %.1f%%" $tap_total \
+puts [format "floorplan: taps %.1f um2, utilization after placement %.1f%%" $tap_total \
     [expr {100.0 * ($std_area + $macro_area + $tap_total) / ($core_width * $core_height)}]]
 save_design

@@ -3,14 +3,30 @@ load_design scan
 load_constraints
 
 # Global placement
-# Timing-driven, with the ports timed against the clock tree still to come.
+# Timing-driven, with the ports timed against the clock tree still to come. The
+# centre column's partial blockage caps its density here.
 global_placement -timing_driven -virtual_cts -density $place_density
+write_db $stage_dir/global.odb
+
+# Scan chains by location
+source flow/scan_chains.tcl
+
+# Electrical repair
+# scan_en and the other wide nets get their buffer trees here.
+estimate_parasitics -placement
+repair_design
+connect_supplies
 
 # Legal rows
-# The cells are put into their rows, out of the SRAM halos, so that the tap rule
-# and the keep-outs can be judged on this database. check_placement is left to
-# sign-off, since it counts the taps under the centre column's density cap as faults.
+# The column's cap has done its work once the cells are spread. The legalizer
+# counts the fixed taps under any blockage as faults, so the blockage goes first.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 detailed_placement
+check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
+check_supplies
+check_macros
 
 # Timing at placement
 estimate_parasitics -placement

@@ -3,9 +3,7 @@ load_design floorplan
 load_constraints
 
 # Supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # Core grid

@@ -6,7 +6,10 @@ set aspect_ratio     5.0
 set core_margin      1.08
 set site_width       0.054
 set row_height       0.27
-set repair_allowance 0.10
+# Standard-cell area grows from the scan netlist to the legal placement by the
+# placer's sizing and buffers, repair_design and the scan chains: 3.5% on the
+# first full netlist (14,013 to 14,498 um2), with which the core is sized.
+set placement_growth 0.035
 set tap_cell         TAPCELL_ASAP7_75t_L
 set tap_distance     25
 set sram_master      fakeram_256x128
@@ -34,6 +37,10 @@ set scan_swap {
     DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
     DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
+
+# Scan chains, stitched after global placement
+set scan_chain_count 16
+set lockup_latch     DLLx1_ASAP7_75t_L
 
 # Power grid
 set supply_pin_layer M9

@@ -41,3 +41,53 @@ proc save_design {} {
     write_def $stage_dir/$design.def
     write_verilog $stage_dir/$design.v
 }
+
+# Supplies of every cell, new buffers included
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open [$iterm getName]
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins are unconnected, such as [lindex $open 0]"
+    }
+}
+
+# Macros lie in the core, fixed, on the manufacturing grid and apart
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            error "macro $name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        if {$grid > 1 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach other $macros {
+            set near [$other getBBox]
+            if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+                error "macros $name and [$other getName] overlap"
+            }
+        }
+        lappend macros $inst
+    }
+}

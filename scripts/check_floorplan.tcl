@@ -3,7 +3,7 @@
 
 set targets {
     utilization_pct   54.0
-    utilization_slack 2.0
+    utilization_slack 1.0
     aspect_ratio      5.0
     aspect_slack      0.02
     signal_top        M7
@@ -145,14 +145,32 @@ if {$crowded} {
 }
 
 # Centre column
-set capped 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] == $column_density} {
-        incr capped
+# The column runs between the halos of slot 1's and slot 2's SRAMs over the full
+# core height. Its cap acts in global placement, so the placed density is judged.
+set column_left [$core xMin]
+set column_right [$core xMax]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $middle} {
+        set column_left [expr {max($column_left, [$box xMax] + $halo)}]
+    } else {
+        set column_right [expr {min($column_right, [$box xMin] - $halo)}]
     }
 }
-if {$capped != 1} {
-    finding "no centre column capped at $column_density%"
+set column_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x >= $column_left && $x < $column_right} {
+        set column_area [expr {$column_area + double([$box dx]) * [$box dy]}]
+    }
+}
+set column_pct [expr {100.0 * $column_area / (double($column_right - $column_left) * [$core dy])}]
+if {$column_pct > [dict get $targets column_density]} {
+    finding [format "centre column %.1f%% dense, over %d%%" $column_pct [dict get $targets column_density]]
+} else {
+    pass [format "centre column %.2f to %.2f um, %.1f%% dense" [um $column_left] [um $column_right] $column_pct]
 }
 
 # Pin sides
