@@ -24,9 +24,9 @@ module drain (
   // passes the reciprocal, the normalizing multiply, the IDFT and the
   // demapper at one per cycle. The pipeline takes 2M + 36 cycles from a
   // symbol's first read to its last LLR, and a delay line of 144 - 2M
-  // entries brings every allocation size to 180.
+  // entries brings every allocation size to 180. The delay line lives in the
+  // first-stage rows of the IDFT that the allocation leaves idle.
   localparam int SLOT_COPIES = 8;
-  localparam int SEGMENTS = 5;
   localparam int ELEMENT_DEPTH = 16;
 
   // run state and the datapath clock
@@ -58,8 +58,7 @@ module drain (
   logic [2:0]          port_nprb;
   logic [1:0]          port_slot;
   logic                port_qam16;
-  logic [SEGMENTS-1:0] segment_used;
-  logic [SEGMENTS:0]   tap;
+  logic                delay_none;
 
   always_ff @(posedge clk) begin
     if (drain_start) begin
@@ -71,10 +70,7 @@ module drain (
       port_nprb <= drain_nprb;
       port_slot <= drain_slot;
       port_qam16 <= drain_qam16;
-      for (int s = 0; s < SEGMENTS; s++) begin
-        segment_used[s] <= 3'(s) < 3'd6 - drain_nprb;
-      end
-      tap <= 6'b000001 << (3'd6 - drain_nprb);
+      delay_none <= drain_nprb == 3'd6;
     end
   end
 
@@ -280,9 +276,13 @@ module drain (
     .x_q   (x_q)
   );
 
-  // IDFT
+  // IDFT, with the delay line in its idle rows
   logic signed [15:0] z_i;
   logic signed [15:0] z_q;
+  logic [23:0]        llr;
+  logic [23:0]        llr_held;
+  logic               pair_phase;
+  logic [47:0]        pair_out;
 
   idft u_idft (
     .clk         (clk),
@@ -296,12 +296,13 @@ module drain (
     .x_i         (x_i),
     .x_q         (x_q),
     .z_i         (z_i),
-    .z_q         (z_q)
+    .z_q         (z_q),
+    .pair_shift  (run && pair_phase),
+    .pair_in     ({llr, llr_held}),
+    .pair_out    (pair_out)
   );
 
   // demapper
-  logic [23:0] llr;
-
   demap u_demap (
     .clk             (run_clk),
     .start           (drain_start),
@@ -313,21 +314,34 @@ module drain (
     .llr             (llr)
   );
 
-  // delay line
+  // Beats are paired in the delay line. The first beat of a drain leaves the
+  // demapper M + 38 cycles after E, an even count, so a pair always starts
+  // where the phase counted from E is zero.
   logic [23:0] delayed;
 
-  delay_line #(
-    .WIDTH    (24),
-    .LENGTH   (24),
-    .SEGMENTS (SEGMENTS)
-  ) u_delay (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (segment_used & {SEGMENTS{run}}),
-    .tap     (tap),
-    .in      (llr),
-    .out     (delayed)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n || drain_start) begin
+      pair_phase <= drain_start;
+    end else begin
+      pair_phase <= !pair_phase;
+    end
+  end
+
+  always_ff @(posedge run_clk) begin
+    if (!pair_phase) begin
+      llr_held <= llr;
+    end
+  end
+
+  always_comb begin
+    if (delay_none) begin
+      delayed = llr;
+    end else if (pair_phase) begin
+      delayed = pair_out[47:24];
+    end else begin
+      delayed = pair_out[23:0];
+    end
+  end
 
   // LLR port: the first beat is on the port in cycle E + 183 - M
   logic [7:0] port_wait;

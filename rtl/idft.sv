@@ -11,7 +11,10 @@ module idft (
   input  logic [5:0][15:0]   x_i,
   input  logic [5:0][15:0]   x_q,
   output logic signed [15:0] z_i,
-  output logic signed [15:0] z_q
+  output logic signed [15:0] z_q,
+  input  logic               pair_shift,
+  input  logic [47:0]        pair_in,
+  output logic [47:0]        pair_out
 );
 
   // The first stage accumulates X[12 k1 + k2] x W(n1 k) for every row n1 as
@@ -19,12 +22,16 @@ module idft (
   // cycles after its last element. They pass through a transposing buffer to
   // the 12-point engine, which emits column n1 after column n1 - 1 while the
   // next symbol is being taken in. The twiddles run two cycles ahead of X.
+  // First-stage rows beyond P form the LLR delay line of 24 (6 - P) cycles,
+  // two beats per ring entry, shifted every second cycle.
   localparam int ROWS = 6;
 
   // configuration, one copy per region
   logic [7:0]         size;
   logic [3:0]         last_block;
   logic [ROWS-1:0]    row_used;
+  logic [ROWS-1:1]    row_used_mac;
+  logic [ROWS-1:1]    tap_row [2];
   logic [11:0]        shift_one;
   logic [5:0]         increment [1:ROWS-1];
 
@@ -35,6 +42,11 @@ module idft (
       shift_one <= {12{nprb > 3'd2}};
       for (int r = 0; r < ROWS; r++) begin
         row_used[r] <= 3'(r) < nprb;
+      end
+      for (int r = 1; r < ROWS; r++) begin
+        row_used_mac[r] <= 3'(r) < nprb;
+        tap_row[0][r] <= 3'(r) == nprb;
+        tap_row[1][r] <= 3'(r) == nprb;
       end
       for (int r = 1; r < ROWS; r++) begin
         case (nprb)
@@ -127,25 +139,52 @@ module idft (
 
   logic [4:0][34:0] acc_i;
   logic [4:0][34:0] acc_q;
+  logic [47:0]      chain [1:ROWS];
+
+  assign chain[ROWS] = pair_in;
 
   for (genvar r = 1; r < ROWS; r++) begin : g_row
+    logic               row_ring_clk;
     logic signed [34:0] row_acc_i;
     logic signed [34:0] row_acc_q;
 
+    clk_gate u_row_ring_gate (
+      .clk         (clk),
+      .enable      (row_used_mac[r] ? m1_valid : pair_shift),
+      .test_enable (scan_en),
+      .gclk        (row_ring_clk)
+    );
+
     idft_mac u_mac (
-      .clk      (run_clk),
-      .ring_clk (ring_clk),
-      .x_i      (signed'(x_i[r])),
-      .x_q      (signed'(x_q[r])),
-      .w_cos    (w_cos[r]),
-      .w_sin    (w_sin[r]),
-      .first    (x_first),
-      .acc_i    (row_acc_i),
-      .acc_q    (row_acc_q)
+      .clk       (run_clk),
+      .ring_clk  (row_ring_clk),
+      .x_i       (signed'(x_i[r])),
+      .x_q       (signed'(x_q[r])),
+      .w_cos     (w_cos[r]),
+      .w_sin     (w_sin[r]),
+      .first     (x_first),
+      .used      (row_used_mac[r]),
+      .chain_in  (chain[r+1]),
+      .acc_i     (row_acc_i),
+      .acc_q     (row_acc_q),
+      .chain_out (chain[r])
     );
 
     assign acc_i[r-1] = row_acc_i;
     assign acc_q[r-1] = row_acc_q;
+  end
+
+  // delay line output: the head of row P
+  always_comb begin
+    pair_out = '0;
+    for (int r = 1; r < ROWS; r++) begin
+      if (tap_row[0][r]) begin
+        pair_out[23:0] = pair_out[23:0] | chain[r][23:0];
+      end
+      if (tap_row[1][r]) begin
+        pair_out[47:24] = pair_out[47:24] | chain[r][47:24];
+      end
+    end
   end
 
   // row 0 sums X alone, one cycle late to match the other rows. Odd ring

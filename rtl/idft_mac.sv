@@ -7,8 +7,11 @@ module idft_mac (
   input  logic signed [15:0] w_cos,
   input  logic signed [15:0] w_sin,
   input  logic               first,
+  input  logic               used,
+  input  logic [47:0]        chain_in,
   output logic signed [34:0] acc_i,
-  output logic signed [34:0] acc_q
+  output logic signed [34:0] acc_q,
+  output logic [47:0]        chain_out
 );
 
   // The ring holds the twelve partial sums of this row, one per column k2.
@@ -16,7 +19,8 @@ module idft_mac (
   // column, and the sum enters as the newest. The first block of a symbol
   // starts from zero. Sums stay exact, 35 bits for six products. Odd ring
   // stages hold the complement, so the library's inverting flops chain
-  // without inverters.
+  // without inverters. A row that the allocation does not use carries two
+  // LLR beats per entry instead, as part of the output delay line.
   localparam int DEPTH = 12;
   localparam int HALF = 18;
 
@@ -25,6 +29,7 @@ module idft_mac (
   logic signed [30:0] product_is;
   logic signed [30:0] product_qc;
   logic [3:0]         first_copy;
+  logic [1:0]         used_copy;
   logic signed [34:0] ring_i [DEPTH];
   logic signed [34:0] ring_q [DEPTH];
   logic [34:0]        head_i;
@@ -39,6 +44,7 @@ module idft_mac (
     product_is <= 31'(x_i * w_sin);
     product_qc <= 31'(x_q * w_cos);
     first_copy <= {4{first}};
+    used_copy <= {2{used}};
   end
 
   // the first block of a symbol clears its column
@@ -52,8 +58,10 @@ module idft_mac (
 
   // ring of partial sums
   always_ff @(posedge ring_clk) begin
-    ring_i[0] <= sum_i;
-    ring_q[0] <= sum_q;
+    ring_i[0][23:0] <= used_copy[0] ? sum_i[23:0] : chain_in[23:0];
+    ring_i[0][34:24] <= used_copy[1] ? sum_i[34:24] : chain_in[34:24];
+    ring_q[0][34:13] <= sum_q[34:13];
+    ring_q[0][12:0] <= used_copy[1] ? sum_q[12:0] : chain_in[47:35];
     for (int k = 1; k < DEPTH; k++) begin
       ring_i[k] <= ~ring_i[k-1];
       ring_q[k] <= ~ring_q[k-1];
@@ -62,5 +70,6 @@ module idft_mac (
 
   assign acc_i = ring_i[0];
   assign acc_q = ring_q[0];
+  assign chain_out = ~{ring_q[DEPTH-1][12:0], ring_i[DEPTH-1]};
 
 endmodule
