@@ -9,6 +9,7 @@ set targets {
     signal_top        M7
     supply_top        M9
     column_density    65
+    scan_chains       16
 }
 
 source $::env(CHECK_SETTINGS)
@@ -46,6 +47,9 @@ if {$supply_pin_layer ne [dict get $targets supply_top]} {
 }
 if {$column_density != [dict get $targets column_density]} {
     finding "the centre column is capped at $column_density%"
+}
+if {$scan_chain_count != [dict get $targets scan_chains]} {
+    finding "the flow stitches $scan_chain_count scan chains"
 }
 
 # Outline and utilization
@@ -289,6 +293,131 @@ if {[llength $plain]} {
 }
 if {![llength $astray] && ![llength $plain]} {
     pass "$scanned scan flops on scan_en, only the reset synchronizers without scan"
+}
+
+# Scan chains
+# Each chain is followed from its scan_in port through SI pins, the buffers that
+# repair puts in and lockup latches, to its scan_out port. The chains must hold
+# every scan flop once, agree in length to within one flop, change clock domain
+# only behind a latch, and never end on a synchronizer's first stage.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set pin [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+        if {[$cell findITerm $pin] eq "NULL"} break
+        set net [[$cell findITerm $pin] getNet]
+    }
+    return unknown
+}
+proc scan_sinks {net} {
+    set found {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                lappend found [list latch $inst]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+set on_chain [dict create]
+set lengths {}
+set chain_faults 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        finding "scan_in\[$chain\] is not connected"
+        incr chain_faults
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set domain ""
+    set latched 0
+    set last ""
+    while 1 {
+        set sinks [scan_sinks $net]
+        if {[llength $sinks] != 1} {
+            finding "chain $chain branches or stops after [expr {$last eq "" ? "its input" : [$last getName]}]"
+            incr chain_faults
+            break
+        }
+        lassign [lindex $sinks 0] kind item
+        if {$kind eq "port"} {
+            if {$item ne "scan_out\[$chain\]"} {
+                finding "chain $chain ends on $item"
+                incr chain_faults
+            }
+            if {$last ne "" && [regexp {\.meta(\[\d+\])?\$} [$last getName]]} {
+                finding "chain $chain ends on the synchronizer stage [$last getName]"
+                incr chain_faults
+            }
+            break
+        }
+        if {$kind eq "latch"} {
+            set latched 1
+            set net [[$item findITerm Q] getNet]
+            continue
+        }
+        if {[dict exists $on_chain [$item getName]]} {
+            finding "[$item getName] is on two chains or a loop"
+            incr chain_faults
+            break
+        }
+        dict set on_chain [$item getName] $chain
+        set clock [clock_port $item]
+        if {$domain ne "" && $clock ne $domain && !$latched} {
+            finding "chain $chain passes from $domain to $clock at [$item getName] without a lockup latch"
+            incr chain_faults
+        }
+        set domain $clock
+        set latched 0
+        set last $item
+        incr length
+        set net [[$item findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            finding "chain $chain stops at [$item getName]"
+            incr chain_faults
+            break
+        }
+    }
+    lappend lengths $length
+}
+if {[dict size $on_chain] != $scanned} {
+    finding "[expr {$scanned - [dict size $on_chain]}] scan flops are on no chain"
+} elseif {[llength $lengths] == $scan_chain_count && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    finding "chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+} elseif {!$chain_faults} {
+    pass "$scan_chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, every scan flop on one"
 }
 
 if {[llength $findings]} {
