@@ -13,15 +13,15 @@ module demap (
   // configuration, one copy per lane
   logic [3:0]  qam16;
   logic [15:0] threshold [2];
-  logic [3:0]  shift [4];
+  logic [3:0]  shift [8];
 
   always_ff @(posedge clk) begin
     if (start) begin
       qam16 <= {4{start_qam16}};
       threshold[0] <= start_threshold;
       threshold[1] <= start_threshold;
-      for (int lane = 0; lane < 4; lane++) begin
-        shift[lane] <= start_shift;
+      for (int c = 0; c < 8; c++) begin
+        shift[c] <= start_shift;
       end
     end
   end
@@ -83,8 +83,8 @@ module demap (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     always_ff @(posedge clk) begin
-      biased[lane] <= bias(metric[lane], shift[lane]);
-      llr[6*lane +: 6] <= scale(biased[lane], shift[lane]);
+      biased[lane] <= bias(metric[lane], shift[2*lane]);
+      llr[6*lane +: 6] <= scale(biased[lane], shift[2*lane+1]);
     end
   end
 

@@ -185,8 +185,8 @@ module drain (
   // element pipeline: element p of a symbol is at stage k in cycle t0 + p + k
   logic [ELEMENT_DEPTH-1:1] element_valid;
   logic [1:0]               element_lane [1:5];
-  logic [3:0]               num_lane [2];
-  logic [3:0]               den_lane [2];
+  logic [3:0]               num_lane [4];
+  logic [3:0]               den_lane [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,20 +194,20 @@ module drain (
       for (int k = 1; k <= 5; k++) begin
         element_lane[k] <= 2'd0;
       end
-      num_lane[0] <= 4'b0000;
-      num_lane[1] <= 4'b0000;
-      den_lane[0] <= 4'b0000;
-      den_lane[1] <= 4'b0000;
+      for (int c = 0; c < 4; c++) begin
+        num_lane[c] <= 4'b0000;
+        den_lane[c] <= 4'b0000;
+      end
     end else begin
       element_valid <= {element_valid[ELEMENT_DEPTH-2:1], element_start};
       element_lane[1] <= read_element_lane;
       for (int k = 2; k <= 5; k++) begin
         element_lane[k] <= element_lane[k-1];
       end
-      num_lane[0] <= 4'b0001 << element_lane[3];
-      num_lane[1] <= 4'b0001 << element_lane[3];
-      den_lane[0] <= 4'b0001 << element_lane[4];
-      den_lane[1] <= 4'b0001 << element_lane[4];
+      for (int c = 0; c < 4; c++) begin
+        num_lane[c] <= 4'b0001 << element_lane[3];
+        den_lane[c] <= 4'b0001 << element_lane[4];
+      end
     end
   end
 
@@ -219,11 +219,10 @@ module drain (
   always_comb begin
     num_pick = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (num_lane[0][lane]) begin
-        num_pick[15:0] = num_pick[15:0] | num_word[32*lane +: 16];
-      end
-      if (num_lane[1][lane]) begin
-        num_pick[31:16] = num_pick[31:16] | num_word[32*lane+16 +: 16];
+      for (int c = 0; c < 4; c++) begin
+        if (num_lane[c][lane]) begin
+          num_pick[8*c +: 8] = num_pick[8*c +: 8] | num_word[32*lane+8*c +: 8];
+        end
       end
     end
   end
@@ -243,11 +242,10 @@ module drain (
   always_comb begin
     den_pick = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (den_lane[0][lane]) begin
-        den_pick[15:0] = den_pick[15:0] | den_word[32*lane +: 16];
-      end
-      if (den_lane[1][lane]) begin
-        den_pick[31:16] = den_pick[31:16] | den_word[32*lane+16 +: 16];
+      for (int c = 0; c < 4; c++) begin
+        if (den_lane[c][lane]) begin
+          den_pick[8*c +: 8] = den_pick[8*c +: 8] | den_word[32*lane+8*c +: 8];
+        end
       end
     end
   end
@@ -261,11 +259,11 @@ module drain (
   );
 
   // normalizing multiply
-  logic [5:0][15:0] x_i;
-  logic [5:0][15:0] x_q;
+  logic [10:0][15:0] x_i;
+  logic [10:0][15:0] x_q;
 
   normalize #(
-    .COPIES (6)
+    .COPIES (11)
   ) u_normalize (
     .clk   (run_clk),
     .num_i (signed'(~num_delay[7][15:0])),

@@ -8,8 +8,8 @@ module idft (
   input  logic [2:0]         nprb,
   input  logic               early_valid,
   input  logic               x_valid,
-  input  logic [5:0][15:0]   x_i,
-  input  logic [5:0][15:0]   x_q,
+  input  logic [10:0][15:0]  x_i,
+  input  logic [10:0][15:0]  x_q,
   output logic signed [15:0] z_i,
   output logic signed [15:0] z_q,
   input  logic               pair_shift,
@@ -113,8 +113,8 @@ module idft (
   end
 
   // twiddles
-  logic signed [15:0] w_cos [1:ROWS-1];
-  logic signed [15:0] w_sin [1:ROWS-1];
+  logic [1:0][15:0] w_cos [1:ROWS-1];
+  logic [1:0][15:0] w_sin [1:ROWS-1];
 
   for (genvar r = 1; r < ROWS; r++) begin : g_twiddle
     idft_twiddle u_twiddle (
@@ -158,8 +158,8 @@ module idft (
     idft_mac u_mac (
       .clk       (run_clk),
       .ring_clk  (row_ring_clk),
-      .x_i       (signed'(x_i[r])),
-      .x_q       (signed'(x_q[r])),
+      .x_i       (x_i[2*r:2*r-1]),
+      .x_q       (x_q[2*r:2*r-1]),
       .w_cos     (w_cos[r]),
       .w_sin     (w_sin[r]),
       .first     (x_first),

@@ -15,7 +15,7 @@ module idft_engine12 (
   // four-point sum over a taken with powers of j, q = n2 mod 4, r = n2 mod 3.
   // All twelve V are formed once per column, then each output needs only
   // the three constants 32767, 16384 and 28377 and stays an exact sum.
-  localparam int COPIES = 6;
+  localparam int COPIES = 12;
 
   logic [31:0]        column [11];
   logic [31:0]        value [12];
@@ -31,7 +31,7 @@ module idft_engine12 (
   logic signed [17:0] pick_i [3];
   logic signed [17:0] pick_q [3];
 
-  logic [1:0]         combine_third;
+  logic [1:0]         combine_third [4];
   logic signed [17:0] base_i;
   logic signed [17:0] base_q;
   logic signed [18:0] pair_sum_i;
@@ -139,11 +139,17 @@ module idft_engine12 (
       pick_i[b] = '0;
       pick_q[b] = '0;
       for (int q = 0; q < 4; q++) begin
-        if (quarter[2 * b][q]) begin
-          pick_i[b] = pick_i[b] | v_i[b][q];
+        if (quarter[4 * b][q]) begin
+          pick_i[b][8:0] = pick_i[b][8:0] | v_i[b][q][8:0];
         end
-        if (quarter[2 * b + 1][q]) begin
-          pick_q[b] = pick_q[b] | v_q[b][q];
+        if (quarter[4 * b + 1][q]) begin
+          pick_i[b][17:9] = pick_i[b][17:9] | v_i[b][q][17:9];
+        end
+        if (quarter[4 * b + 2][q]) begin
+          pick_q[b][8:0] = pick_q[b][8:0] | v_q[b][q][8:0];
+        end
+        if (quarter[4 * b + 3][q]) begin
+          pick_q[b][17:9] = pick_q[b][17:9] | v_q[b][q][17:9];
         end
       end
     end
@@ -156,7 +162,9 @@ module idft_engine12 (
     pair_sum_q <= 19'(pick_q[1]) + 19'(pick_q[2]);
     pair_diff_i <= 19'(pick_i[1]) - 19'(pick_i[2]);
     pair_diff_q <= 19'(pick_q[1]) - 19'(pick_q[2]);
-    combine_third <= third[1:0];
+    for (int c = 0; c < 4; c++) begin
+      combine_third[c] <= third[1:0];
+    end
   end
 
   // constant products: r = 0 takes 32767 (V1 + V2), r = 1 and 2 take
@@ -164,20 +172,31 @@ module idft_engine12 (
   always_ff @(posedge data_clk) begin
     product_base_i <= 36'(base_i) * 36'sd32767;
     product_base_q <= 36'(base_q) * 36'sd32767;
-    if (combine_third[0]) begin
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (combine_third[0][0]) begin
       product_sum_i <= 36'(pair_sum_i) * 36'sd32767;
-      product_sum_q <= 36'(pair_sum_q) * 36'sd32767;
-      product_diff_i <= '0;
-      product_diff_q <= '0;
-    end else if (combine_third[1]) begin
-      product_sum_i <= 36'(pair_sum_i) * -36'sd16384;
-      product_sum_q <= 36'(pair_sum_q) * -36'sd16384;
-      product_diff_i <= 36'(pair_diff_q) * -36'sd28377;
-      product_diff_q <= 36'(pair_diff_i) * 36'sd28377;
     end else begin
       product_sum_i <= 36'(pair_sum_i) * -36'sd16384;
+    end
+    if (combine_third[1][0]) begin
+      product_sum_q <= 36'(pair_sum_q) * 36'sd32767;
+    end else begin
       product_sum_q <= 36'(pair_sum_q) * -36'sd16384;
+    end
+    if (combine_third[2][0]) begin
+      product_diff_i <= '0;
+    end else if (combine_third[2][1]) begin
+      product_diff_i <= 36'(pair_diff_q) * -36'sd28377;
+    end else begin
       product_diff_i <= 36'(pair_diff_q) * 36'sd28377;
+    end
+    if (combine_third[3][0]) begin
+      product_diff_q <= '0;
+    end else if (combine_third[3][1]) begin
+      product_diff_q <= 36'(pair_diff_i) * 36'sd28377;
+    end else begin
       product_diff_q <= 36'(pair_diff_i) * -36'sd28377;
     end
   end

@@ -2,10 +2,10 @@
 module idft_mac (
   input  logic               clk,
   input  logic               ring_clk,
-  input  logic signed [15:0] x_i,
-  input  logic signed [15:0] x_q,
-  input  logic signed [15:0] w_cos,
-  input  logic signed [15:0] w_sin,
+  input  logic [1:0][15:0]   x_i,
+  input  logic [1:0][15:0]   x_q,
+  input  logic [1:0][15:0]   w_cos,
+  input  logic [1:0][15:0]   w_sin,
   input  logic               first,
   input  logic               used,
   input  logic [47:0]        chain_in,
@@ -29,7 +29,7 @@ module idft_mac (
   logic signed [30:0] product_is;
   logic signed [30:0] product_qc;
   logic [3:0]         first_copy;
-  logic [1:0]         used_copy;
+  logic [2:0]         used_copy;
   logic signed [34:0] ring_i [DEPTH];
   logic signed [34:0] ring_q [DEPTH];
   logic [34:0]        head_i;
@@ -39,12 +39,12 @@ module idft_mac (
 
   // products
   always_ff @(posedge clk) begin
-    product_ic <= 31'(x_i * w_cos);
-    product_qs <= 31'(x_q * w_sin);
-    product_is <= 31'(x_i * w_sin);
-    product_qc <= 31'(x_q * w_cos);
+    product_ic <= 31'(signed'(x_i[0]) * signed'(w_cos[0]));
+    product_qs <= 31'(signed'(x_q[0]) * signed'(w_sin[0]));
+    product_is <= 31'(signed'(x_i[1]) * signed'(w_sin[1]));
+    product_qc <= 31'(signed'(x_q[1]) * signed'(w_cos[1]));
     first_copy <= {4{first}};
-    used_copy <= {2{used}};
+    used_copy <= {3{used}};
   end
 
   // the first block of a symbol clears its column
@@ -61,7 +61,7 @@ module idft_mac (
     ring_i[0][23:0] <= used_copy[0] ? sum_i[23:0] : chain_in[23:0];
     ring_i[0][34:24] <= used_copy[1] ? sum_i[34:24] : chain_in[34:24];
     ring_q[0][34:13] <= sum_q[34:13];
-    ring_q[0][12:0] <= used_copy[1] ? sum_q[12:0] : chain_in[47:35];
+    ring_q[0][12:0] <= used_copy[2] ? sum_q[12:0] : chain_in[47:35];
     for (int k = 1; k < DEPTH; k++) begin
       ring_i[k] <= ~ring_i[k-1];
       ring_q[k] <= ~ring_q[k-1];

@@ -4,8 +4,8 @@ module idft_twiddle (
   input  logic               clear,
   input  logic               advance,
   input  logic [5:0]         increment,
-  output logic signed [15:0] w_cos,
-  output logic signed [15:0] w_sin
+  output logic [1:0][15:0]   w_cos,
+  output logic [1:0][15:0]   w_sin
 );
 
   import idft_cos_pkg::*;
@@ -63,27 +63,28 @@ module idft_twiddle (
     table_quadrant <= quadrant;
   end
 
-  // quadrant signs; table values are below 2^15
+  // quadrant signs, one copy of each factor per multiplier; table values
+  // are below 2^15
   assign front = signed'(table_front);
   assign back = signed'(table_back);
 
   always_ff @(posedge clk) begin
     case (table_quadrant)
       2'd0: begin
-        w_cos <= front;
-        w_sin <= back;
+        w_cos <= {2{front}};
+        w_sin <= {2{back}};
       end
       2'd1: begin
-        w_cos <= -back;
-        w_sin <= front;
+        w_cos <= {2{-back}};
+        w_sin <= {2{front}};
       end
       2'd2: begin
-        w_cos <= -front;
-        w_sin <= -back;
+        w_cos <= {2{-front}};
+        w_sin <= {2{-back}};
       end
       default: begin
-        w_cos <= back;
-        w_sin <= -front;
+        w_cos <= {2{back}};
+        w_sin <= {2{-front}};
       end
     endcase
   end

@@ -1,6 +1,6 @@
 // Normalizing multiply X = sat(rnd(numerator x r x 2^12, e), 16), in three stages
 module normalize #(
-  parameter int COPIES = 6
+  parameter int COPIES = 11
 ) (
   input  logic               clk,
   input  logic signed [15:0] num_i,
@@ -24,9 +24,12 @@ module normalize #(
     return 33'(value) + half;
   endfunction
 
-  function automatic logic signed [15:0] scale(input logic signed [32:0] value, input logic [4:0] shift);
+  // the shift amount has one copy for the upper and one for the lower bits
+  function automatic logic signed [15:0] scale(input logic signed [32:0] value, input logic [4:0] shift_low,
+                                               input logic [4:0] shift_high);
     logic signed [32:0] shifted;
-    shifted = value >>> shift;
+    shifted[16:0] = 17'(value >>> shift_low);
+    shifted[32:17] = 16'((value >>> shift_high) >>> 17);
     if (shifted > 33'sd32767) begin
       return 16'sh7fff;
     end else if (shifted < -33'sd32768) begin
@@ -50,20 +53,23 @@ module normalize #(
   // rounding bias
   logic signed [32:0] biased_i;
   logic signed [32:0] biased_q;
-  logic [4:0]         shift_2 [2];
+  logic [4:0]         shift_2 [4];
 
   always_ff @(posedge clk) begin
     biased_i <= bias(product_i, shift_1[0]);
     biased_q <= bias(product_q, shift_1[1]);
-    shift_2 <= shift_1;
+    shift_2[0] <= shift_1[0];
+    shift_2[1] <= shift_1[0];
+    shift_2[2] <= shift_1[1];
+    shift_2[3] <= shift_1[1];
   end
 
   // shift and saturation, one copy of X for each IDFT row
   logic [15:0] scaled_i;
   logic [15:0] scaled_q;
 
-  assign scaled_i = scale(biased_i, shift_2[0]);
-  assign scaled_q = scale(biased_q, shift_2[1]);
+  assign scaled_i = scale(biased_i, shift_2[0], shift_2[1]);
+  assign scaled_q = scale(biased_q, shift_2[2], shift_2[3]);
 
   always_ff @(posedge clk) begin
     x_i <= {COPIES{scaled_i}};
