@@ -23,7 +23,6 @@
     "rtl/idft_engine12.sv",
     "rtl/idft.sv",
     "rtl/demap.sv",
-    "rtl/delay_line.sv",
     "rtl/drain.sv",
     "rtl/pusch_rx.sv"
   ],
