@@ -241,26 +241,27 @@ overwrites them.
 Drain
 ~~~~~
 
-The drain reads symbol d's M / 4 denominator words and M / 4 numerator words in
-M cycles, starting in cycle E + 3 + d x M, and emits one element per cycle with
-no stall. The latency from a symbol's first read to its last LLR is 180 cycles
-at every size. The pipeline takes 36 + 2M cycles, since no IDFT output exists
-before the last input, and a delay line of 144 - 2M elements after the demapper
-(at most 120 entries of 24 bits) makes every size take as long as M = 72.
+The drain reads symbol d's M / 4 numerator words and M / 4 denominator words
+in M cycles, starting in cycle E + 3 + d x M: in each group of four cycles it
+reads numerator word 18d + g and then denominator word 216 + g. It emits one
+element per cycle with no stall. The latency from a symbol's first read to its
+last LLR is 180 cycles at every size. Each element passes the lane select, a
+seven-stage reciprocal (saturating add of the noise term, leading-one
+normalization, exact restoring division), a three-stage normalizing multiply,
+the IDFT and a three-stage demapper to the LLR register. Since no IDFT output
+exists before the last input of its symbol, the pipeline takes 36 + 2M cycles,
+and a delay line of 144 - 2M cycles after the demapper makes every size take as
+long as M = 72. The delay line carries only the 24 LLR bits (position, symbol
+and flags are rebuilt by counters at the port), and it is kept in the
+first-stage rows of the IDFT that a smaller allocation leaves idle.
 
-==================================================================  ======
-Step at M = 72                                                      Cycles
-==================================================================  ======
-memory read, output register, transport and slot select             4
-reciprocal, started from the first denominator word                 6
-normalizing multiply and rounding                                   3
-taking in 72 elements                                               72
-first IDFT stage and twiddle multiply                               6
-second stage, P columns of 12 points                                72
-12-point engine fill and pipeline                                   14
-demapping and LLR register                                          3
-total                                                               180
-==================================================================  ======
+The IDFT's first stage multiplies each element into the partial sums of all P
+rows as it arrives, and each row keeps a ring of 12 exact partial sums. A
+transposing buffer hands the rounded values to the 12-point engine column by
+column. The engine splits k2 = 3a + 4b: four-point sums with factors of 1 and
+j, then products by the constants 32767, 28377 and 16384 only. This is exact
+because the cosine table is exactly symmetric under quarter turns, so the sums
+equal those of the direct formula.
 
 The IDFT is double-buffered: one symbol is taken in while the previous one is
 transformed and emitted. A drain of 12 symbols takes 11M + 180 cycles.
