@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at the slow
+corner, hold at the fast corner, from the flow's own timer unless the record
+says sign-off. Areas are the standard cells without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `001 <001-first-synthesis.rst>`_
+     - 7d9564f
+     - synthesis
+     - -60 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,535
