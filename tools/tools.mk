@@ -56,3 +56,9 @@ define run_layout
 	    { tail -30 $(or $(2),$(@D))/$(1).log; exit 1; }
 	! grep -E "^\[WARNING STA-[0-9]+\] .* not found" $(or $(2),$(@D))/$(1).log
 endef
+
+# Simulation of file list $(1) with top $(2) and seed $(3), in four states from X.
+# A module named as $(4) runs in two states instead, every instance of it started
+# as $(5) gives: 0, 1 or random:SEED.
+SIMULATION_TOOL := poppy
+simulate = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed $(3)$(if $(4), --two-state=$(5) --two-state-module $(4))
