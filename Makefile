@@ -94,3 +94,45 @@ equivalence: $(PLACE)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Project checks of the targets that sign-off does not measure. Each one fails when
+# it cannot run, and each has a -fails twin that passes only if the check fails on
+# a bad input from tests/cases.
+CHECKS_DIR := build/checks
+PROJECT_CHECKS := check-fanout check-vt-share
+.PHONY: $(PROJECT_CHECKS) $(addsuffix -fails,$(PROJECT_CHECKS)) project-checks
+
+project-checks:
+	@failed=""; \
+	for check in $(PROJECT_CHECKS) $(addsuffix -fails,$(PROJECT_CHECKS)); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "project-checks: PASS"
+
+# SLVT share of the synthesized and the placed design
+VT_SHARE_DESIGNS := $(NETLIST) $(FLOW_DIR)/place/$(DESIGN).def
+check-vt-share: $(NETLIST) $(PLACE)
+	@failed=0; \
+	for design in $(VT_SHARE_DESIGNS); do \
+	    python3 scripts/check_vt_share.py $$design || failed=1; \
+	done; \
+	exit $$failed
+
+check-vt-share-fails:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $(CHECKS_DIR)/vt_share_bad.log 2>&1
+	grep "check_vt_share: FAIL: SLVT share" $(CHECKS_DIR)/vt_share_bad.log
+
+# Register fanout on the placed design
+check-fanout: $(PLACE)
+	mkdir -p $(CHECKS_DIR)
+	CHECK_DESIGN=$(PLACE) CHECK_REPORT=$(CHECKS_DIR)/fanout_over.tsv timeout 600 \
+	    $(LAYOUT) -log $(CHECKS_DIR)/fanout.log scripts/check_fanout.tcl > /dev/null 2>&1; \
+	    status=$$?; sed -n '/^check_fanout: /,$$p' $(CHECKS_DIR)/fanout.log; exit $$status
+
+check-fanout-fails:
+	mkdir -p $(CHECKS_DIR)
+	! CHECK_DESIGN=tests/cases/fanout_over.v CHECK_TOP=fanout_over timeout 600 \
+	    $(LAYOUT) -log $(CHECKS_DIR)/fanout_bad.log scripts/check_fanout.tcl > /dev/null 2>&1
+	grep "check_fanout: FAIL: 1 register outputs" $(CHECKS_DIR)/fanout_bad.log
