@@ -99,7 +99,7 @@ clean-flow:
 # it cannot run, and each has a -fails twin that passes only if the check fails on
 # a bad input from tests/cases.
 CHECKS_DIR := build/checks
-PROJECT_CHECKS := check-fanout check-vt-share
+PROJECT_CHECKS := check-xprop check-fanout check-vt-share
 .PHONY: $(PROJECT_CHECKS) $(addsuffix -fails,$(PROJECT_CHECKS)) project-checks
 
 project-checks:
@@ -136,3 +136,35 @@ check-fanout-fails:
 	! CHECK_DESIGN=tests/cases/fanout_over.v CHECK_TOP=fanout_over timeout 600 \
 	    $(LAYOUT) -log $(CHECKS_DIR)/fanout_bad.log scripts/check_fanout.tcl > /dev/null 2>&1
 	grep "check_fanout: FAIL: 1 register outputs" $(CHECKS_DIR)/fanout_bad.log
+
+# Reset check: both resets with every input low, in four states and then in two
+# states from all-zero, all-one and random starts of pusch_rx. Each run must be
+# free of unknown control outputs and assertion failures, and all must give one
+# output signature.
+XPROP_DIR    := $(CHECKS_DIR)/xprop
+XPROP_DESIGN := $(RTL_FILES) tests/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv
+XPROP_STARTS := 0 1 random:1 random:2
+check-xprop:
+	rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
+	printf '%s\n' $(XPROP_DESIGN) scripts/check_xprop.sv > $(XPROP_DIR)/files.f
+	timeout 300 $(call simulate,$(XPROP_DIR)/files.f,check_xprop,1) > $(XPROP_DIR)/four_state.log 2>&1 || \
+	    { grep -A1 "ERROR\|error" $(XPROP_DIR)/four_state.log | head -20; tail -3 $(XPROP_DIR)/four_state.log; exit 1; }
+	grep "^check_xprop" $(XPROP_DIR)/four_state.log
+	@for start in $(XPROP_STARTS); do \
+	    log=$(XPROP_DIR)/two_state_$$(echo $$start | tr : _).log; \
+	    timeout 300 $(call simulate,$(XPROP_DIR)/files.f,check_xprop,1,pusch_rx,$$start) > $$log 2>&1 || \
+	        { grep -A1 "ERROR\|error" $$log | head -20; echo "check_xprop: FAIL: two-state run from $$start"; exit 1; }; \
+	    grep -q "check_xprop: PASS" $$log || { echo "check_xprop: FAIL: no verdict from $$start"; exit 1; }; \
+	done
+	@runs=$$(ls $(XPROP_DIR)/*.log | wc -l); \
+	signatures=$$(grep -h "^check_xprop: signature" $(XPROP_DIR)/*.log | sort | uniq -c); \
+	echo "$$signatures"; \
+	if [ $$(echo "$$signatures" | wc -l) -ne 1 ] || [ $$(echo $$signatures | cut -d" " -f1) -ne $$runs ]; then \
+	    echo "check_xprop: FAIL: the outputs depend on the start state"; exit 1; \
+	fi
+	@echo "check_xprop: PASS: $$(ls $(XPROP_DIR)/*.log | wc -l) runs, every output known and alike"
+
+check-xprop-fails:
+	! $(MAKE) --no-print-directory check-xprop XPROP_DIR=$(CHECKS_DIR)/xprop_bad \
+	    XPROP_DESIGN=tests/cases/xprop_unreset.sv > $(CHECKS_DIR)/xprop_bad.log 2>&1
+	grep -m1 "llr_valid is unknown" $(CHECKS_DIR)/xprop_bad/four_state.log
