@@ -103,13 +103,19 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core -max [expr {0.3 * $core_period}] $resets
     set_input_delay {*}$core -min 0 $resets
 } else {
-    # The pin resets are asynchronous and reach only the reset synchronizers. Bound
-    # them to one core period so that both flops of a synchronizer see one release.
-    set_max_delay -ignore_clock_latency $core_period -from $resets
+    # The pin resets are asynchronous. Release is clocked out of the synchronizers,
+    # but assertion runs on through their clear arcs into the synchronous resets
+    # behind them, which take it at one of the following edges. Two core periods
+    # bound both, as for the crossings.
+    set_max_delay -ignore_clock_latency [expr {2.0 * $core_period}] -from $resets
     # Release is synchronized, so a hold check from the pin means nothing.
     set_false_path -hold -from $resets
 }
 if {$mode eq "implement"} {
+    # scan_en changes only between capture and shift, at the tester's 100 MHz, so
+    # its wide tree is timed over the shift period and not a core period.
+    set_multicycle_path -setup 11 -from [get_ports scan_en]
+    set_multicycle_path -hold 10 -from [get_ports scan_en]
     # Only the test_mode bypass leads a pin reset to an output, and layout holds
     # test_mode low; synthesis, which keeps no case analysis, would else time it.
     set_false_path -from $resets -to [all_outputs]
