@@ -28,7 +28,7 @@ POWER     := $(FLOW_DIR)/power/$(DESIGN).odb
 SCAN      := $(FLOW_DIR)/scan/$(DESIGN).odb
 PLACE     := $(FLOW_DIR)/place/$(DESIGN).odb
 
-.PHONY: synth floorplan power scan place sram-access equivalence check-floorplan check-floorplan-fails early ci clean-flow
+.PHONY: synth floorplan power scan place sram-access equivalence check-floorplan check-floorplan-fails early ci signoff-quick clean-flow
 .DELETE_ON_ERROR:
 
 # Synthesis
@@ -58,8 +58,8 @@ place: $(PLACE)
 $(PLACE): $(SCAN) flow/place.tcl $(LAYOUT_SETTINGS)
 	$(call run_layout,place)
 
-# Access to the turned SRAMs' pins, on the power grid's database
-sram-access: $(POWER)
+# Access to the turned SRAMs' pins, on the placed design
+sram-access: $(PLACE)
 	$(call run_layout,sram_access,$(FLOW_DIR)/sram_access)
 
 # Floorplan and scan targets, on the placed design and the flow's settings
@@ -76,17 +76,26 @@ check-floorplan-fails: $(PLACE)
 # Sign-off's early checks on the placed design
 early: $(PLACE)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(FLOW_DIR)/place/$(DESIGN).def \
-	    --out build/signoff-early
+	    --out build/so-early
 
 # Landing checks: sign-off's quick groups, the flow through global placement, its
-# netlist against the RTL, the early sign-off and the floorplan check
+# netlist against the RTL, the early sign-off and the floorplan check. Every check
+# runs whatever the others gave, those on the placed design once it exists, and
+# each one's time is printed.
+PLACED_CHECKS := equivalence early check-floorplan check-floorplan-fails
 ci:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
-	$(MAKE) place
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-fails
+	@failed=""; \
+	for step in signoff-quick place $(PLACED_CHECKS); do \
+	    case "$$failed" in *place*) failed="$$failed $$step"; continue;; esac; \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	    echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
+	echo "ci: PASS"
+
+signoff-quick:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/so-ci
 
 # Equivalence of the placed netlist against the RTL
 equivalence: $(PLACE)

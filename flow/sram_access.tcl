@@ -1,14 +1,9 @@
 source flow/setup.tcl
-load_design power
+load_design place
 
 # SRAM pin access
-# The turned SRAMs' M4 pins must be reachable under the M5 straps. The router's
-# access search runs on the SRAMs alone, since the cells are not placed yet.
+# The router's access search runs on the placed design, so every SRAM pin is on
+# its real net. Pins of nets with one pin are skipped by the search, which is why
+# it cannot run on the SRAMs alone.
 set_routing_layers -signal [join $signal_layers -]
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
-        odb::dbInst_destroy $inst
-    }
-}
 pin_access
