@@ -61,4 +61,4 @@ endef
 # A module named as $(4) runs in two states instead, every instance of it started
 # as $(5) gives: 0, 1 or random:SEED.
 SIMULATION_TOOL := poppy
-simulate = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed $(3)$(if $(4), --two-state=$(5) --two-state-module $(4))
+simulate = $(SIMULATION_TOOL) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3)$(if $(4), --two-state=$(5) --two-state-module $(4))
