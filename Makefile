@@ -108,7 +108,7 @@ clean-flow:
 # it cannot run, and each has a -fails twin that passes only if the check fails on
 # a bad input from tests/cases.
 CHECKS_DIR := build/checks
-PROJECT_CHECKS := check-xprop check-fanout check-vt-share
+PROJECT_CHECKS := check-xprop check-fanout check-vt-share scan-flush
 .PHONY: $(PROJECT_CHECKS) $(addsuffix -fails,$(PROJECT_CHECKS)) project-checks
 
 project-checks:
@@ -177,3 +177,22 @@ check-xprop-fails:
 	! $(MAKE) --no-print-directory check-xprop XPROP_DIR=$(CHECKS_DIR)/xprop_bad \
 	    XPROP_DESIGN=tests/cases/xprop_unreset.sv > $(CHECKS_DIR)/xprop_bad.log 2>&1
 	grep -m1 "llr_valid is unknown" $(CHECKS_DIR)/xprop_bad/four_state.log
+
+# Scan flush of the stitched netlist, with cell models written from Liberty and
+# each chain's length and inversion traced in the netlist
+SCAN_FLUSH_DIR     := $(CHECKS_DIR)/scan_flush
+SCAN_FLUSH_NETLIST := $(FLOW_DIR)/place/$(DESIGN).v
+SCAN_FLUSH_AFTER   := $(PLACE)
+SCAN_FLUSH_MODELS  := tests/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv
+scan-flush: $(SCAN_FLUSH_AFTER)
+	rm -rf $(SCAN_FLUSH_DIR) && mkdir -p $(SCAN_FLUSH_DIR)
+	python3 scripts/scan_flush.py $(SCAN_FLUSH_NETLIST) $(SCAN_FLUSH_DIR) --lib $(LIB_FILES) \
+	    --model $(SCAN_FLUSH_MODELS) --bench tests/scan_flush_tb.sv
+	timeout 900 $(call simulate,$(SCAN_FLUSH_DIR)/files.f,scan_flush_tb,1) > $(SCAN_FLUSH_DIR)/run.log 2>&1; \
+	    status=$$?; grep -A1 "^scan_flush\|ERROR" $(SCAN_FLUSH_DIR)/run.log | head -40; exit $$status
+	grep -q "^scan_flush: PASS" $(SCAN_FLUSH_DIR)/run.log
+
+scan-flush-fails:
+	! $(MAKE) --no-print-directory scan-flush SCAN_FLUSH_NETLIST=tests/cases/scan_flush_broken.v \
+	    SCAN_FLUSH_AFTER= SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush_bad > $(CHECKS_DIR)/scan_flush_bad.log 2>&1
+	grep "chain 5 length 3 .* FAIL" $(CHECKS_DIR)/scan_flush_bad/run.log
