@@ -139,6 +139,7 @@ check-fanout: $(PLACE)
 	CHECK_DESIGN=$(PLACE) CHECK_REPORT=$(CHECKS_DIR)/fanout_over.tsv timeout 600 \
 	    $(LAYOUT) -log $(CHECKS_DIR)/fanout.log scripts/check_fanout.tcl > /dev/null 2>&1; \
 	    status=$$?; sed -n '/^check_fanout: /,$$p' $(CHECKS_DIR)/fanout.log; exit $$status
+	grep -q "^check_fanout: PASS" $(CHECKS_DIR)/fanout.log
 
 check-fanout-fails:
 	mkdir -p $(CHECKS_DIR)
@@ -159,6 +160,7 @@ check-xprop:
 	timeout 300 $(call simulate,$(XPROP_DIR)/files.f,check_xprop,1) > $(XPROP_DIR)/four_state.log 2>&1 || \
 	    { grep -A1 "ERROR\|error" $(XPROP_DIR)/four_state.log | head -20; tail -3 $(XPROP_DIR)/four_state.log; exit 1; }
 	grep "^check_xprop" $(XPROP_DIR)/four_state.log
+	grep -q "^check_xprop: PASS" $(XPROP_DIR)/four_state.log
 	@for start in $(XPROP_STARTS); do \
 	    log=$(XPROP_DIR)/two_state_$$(echo $$start | tr : _).log; \
 	    timeout 300 $(call simulate,$(XPROP_DIR)/files.f,check_xprop,1,pusch_rx,$$start) > $$log 2>&1 || \
