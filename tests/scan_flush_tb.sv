@@ -7,18 +7,24 @@ module scan_flush_tb;
   `include "scan_chains.svh"
 
   localparam real PERIOD = 10.0;
+  localparam real CFG_LAG = 2.0;
   localparam int  EXTRA  = 256;
   localparam int  REPORT_LIMIT = 5;
 
   logic        clk = 1'b0;
+  logic        clk_cfg;
   // Inputs start unknown, so that only driven bits arrive at scan_out.
   logic [15:0] scan_in = 'x;
   logic [15:0] scan_out;
 
   // Both clocks come from the tester in shift mode, with the resets held off.
+  // clk_cfg lags, as a later clock tree would make it, so that a chain that
+  // crosses into it holds only behind its lockup latch.
+  assign #(CFG_LAG) clk_cfg = clk;
+
   pusch_rx dut (
     .clk_core   (clk),
-    .clk_cfg    (clk),
+    .clk_cfg    (clk_cfg),
     .rst_core_n (1'b1),
     .rst_cfg_n  (1'b1),
     .scan_en    (1'b1),

@@ -1,6 +1,7 @@
-// Sixteen scan chains of three flops, in which chain 5's second flop has its scan enable
-// tied low, so the flush must fail on that chain alone. Chain 0 holds a buffer and chain 1
-// an inverter.
+// Sixteen scan chains of three flops. The flush must fail on two of them: chain 5, whose
+// second flop has its scan enable tied low, and chain 7, whose last flop is on clk_cfg
+// with no lockup latch. Chain 8 makes the same crossing behind a latch and must pass,
+// as must chain 0 with a buffer and chain 1 with an inverter.
 module pusch_rx (clk_core, clk_cfg, rst_core_n, rst_cfg_n, scan_en, test_mode, scan_in, scan_out);
  input clk_core;
  input clk_cfg;
@@ -44,6 +45,7 @@ module pusch_rx (clk_core, clk_cfg, rst_core_n, rst_cfg_n, scan_en, test_mode, s
  wire chain15_q1;
  wire chain0_buffered;
  wire chain1_inverted;
+ wire chain8_held;
 
  SDFHx1_ASAP7_75t_L chain0_flop0 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_q0));
  SDFHx1_ASAP7_75t_L chain0_flop1 (.CLK(clk_core), .D(chain0_q0), .SE(scan_en), .SI(chain0_buffered), .QN(chain0_q1));
@@ -68,10 +70,10 @@ module pusch_rx (clk_core, clk_cfg, rst_core_n, rst_cfg_n, scan_en, test_mode, s
  SDFHx1_ASAP7_75t_L chain6_flop2 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(chain6_q1), .QN(scan_out[6]));
  SDFHx1_ASAP7_75t_L chain7_flop0 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_q0));
  SDFHx1_ASAP7_75t_L chain7_flop1 (.CLK(clk_core), .D(chain7_q0), .SE(scan_en), .SI(chain7_q0), .QN(chain7_q1));
- SDFHx1_ASAP7_75t_L chain7_flop2 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(chain7_q1), .QN(scan_out[7]));
+ SDFHx1_ASAP7_75t_L chain7_flop2 (.CLK(clk_cfg), .D(1'b0), .SE(scan_en), .SI(chain7_q1), .QN(scan_out[7]));
  SDFHx1_ASAP7_75t_L chain8_flop0 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(scan_in[8]), .QN(chain8_q0));
  SDFHx1_ASAP7_75t_L chain8_flop1 (.CLK(clk_core), .D(chain8_q0), .SE(scan_en), .SI(chain8_q0), .QN(chain8_q1));
- SDFHx1_ASAP7_75t_L chain8_flop2 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(chain8_q1), .QN(scan_out[8]));
+ SDFHx1_ASAP7_75t_L chain8_flop2 (.CLK(clk_cfg), .D(1'b0), .SE(scan_en), .SI(chain8_held), .QN(scan_out[8]));
  SDFHx1_ASAP7_75t_L chain9_flop0 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(scan_in[9]), .QN(chain9_q0));
  SDFHx1_ASAP7_75t_L chain9_flop1 (.CLK(clk_core), .D(chain9_q0), .SE(scan_en), .SI(chain9_q0), .QN(chain9_q1));
  SDFHx1_ASAP7_75t_L chain9_flop2 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(chain9_q1), .QN(scan_out[9]));
@@ -95,4 +97,5 @@ module pusch_rx (clk_core, clk_cfg, rst_core_n, rst_cfg_n, scan_en, test_mode, s
  SDFHx1_ASAP7_75t_L chain15_flop2 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(chain15_q1), .QN(scan_out[15]));
  BUFx2_ASAP7_75t_L chain0_buffer (.A(chain0_q0), .Y(chain0_buffered));
  INVx1_ASAP7_75t_L chain1_inverter (.A(chain1_q0), .Y(chain1_inverted));
+ DLLx1_ASAP7_75t_L chain8_lockup (.CLK(clk_core), .D(chain8_q1), .Q(chain8_held));
 endmodule
