@@ -196,6 +196,7 @@ scan-flush: $(SCAN_FLUSH_AFTER)
 
 scan-flush-fails:
 	! $(MAKE) --no-print-directory scan-flush SCAN_FLUSH_NETLIST=tests/cases/scan_flush_broken.v \
-	    SCAN_FLUSH_AFTER= SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush_bad > $(CHECKS_DIR)/scan_flush_bad.log 2>&1
+	    SCAN_FLUSH_AFTER= SCAN_FLUSH_MODELS= SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush_bad \
+	    > $(CHECKS_DIR)/scan_flush_bad.log 2>&1
 	grep "chain [57] length 3 .* FAIL" $(CHECKS_DIR)/scan_flush_bad/run.log
 	test $$(grep -c "length 3 .* FAIL" $(CHECKS_DIR)/scan_flush_bad/run.log) -eq 2
