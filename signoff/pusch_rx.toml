@@ -44,3 +44,68 @@ scheme = "other"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset from the pins"
+
+# Lockup latch of the scan chain that passes from clk_core to clk_cfg
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "scan lockup latch between the clk_core and clk_cfg parts of one chain, added by the scan stitching; it feeds only a scan input"
+
+# Port budgets that the specification leaves to the project
+# The tester drives and samples scan data, and the resets in shift, at 30% of the period.
+[[timing.port]]
+name = "scan_*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_L"
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_L"
+
+# In shift the functional interfaces keep their budgets.
+[[timing.port]]
+name = "elem_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "ctx_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
