@@ -27,8 +27,10 @@ FLOORPLAN := $(FLOW_DIR)/floorplan/$(DESIGN).odb
 POWER     := $(FLOW_DIR)/power/$(DESIGN).odb
 SCAN      := $(FLOW_DIR)/scan/$(DESIGN).odb
 PLACE     := $(FLOW_DIR)/place/$(DESIGN).odb
+CTS       := $(FLOW_DIR)/cts/$(DESIGN).odb
+ROUTE     := $(FLOW_DIR)/route/$(DESIGN).odb
 
-.PHONY: synth floorplan power scan place sram-access equivalence check-floorplan check-floorplan-fails early ci signoff-quick clean-flow
+.PHONY: synth floorplan power scan place cts route sram-access equivalence check-floorplan check-floorplan-fails early ci signoff-quick clean-flow
 .DELETE_ON_ERROR:
 
 # Synthesis
@@ -57,6 +59,14 @@ $(SCAN): $(POWER) flow/scan.tcl $(LAYOUT_SETTINGS)
 place: $(PLACE)
 $(PLACE): $(SCAN) flow/place.tcl $(LAYOUT_SETTINGS)
 	$(call run_layout,place)
+
+cts: $(CTS)
+$(CTS): $(PLACE) flow/cts.tcl $(LAYOUT_SETTINGS)
+	$(call run_layout,cts)
+
+route: $(ROUTE)
+$(ROUTE): $(CTS) flow/route.tcl $(LAYOUT_SETTINGS)
+	$(call run_layout,route)
 
 # Access to the turned SRAMs' pins, on the placed design
 sram-access: $(PLACE)

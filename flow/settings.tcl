@@ -15,7 +15,7 @@ set tap_distance     25
 set sram_master      fakeram_256x128
 set sram_halo        2.0
 set column_density   65
-set signal_layers    {M1 M7}
+set signal_layers    {M2 M7}
 set pin_layers       {M4 M5}
 
 # Cells that repair and placement may not use, as in synthesis
@@ -54,3 +54,15 @@ set v8_cut_pitch     0.114
 
 # Global placement
 set place_density    0.60
+
+# Clock tree
+set clock_wire_layer  M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_skew        30
+set clock_leaf_reach  20
+set hold_margin       10
+
+# Routing
+set clock_layers       {M5 M7}
+set routing_adjustment {M2 0.5 M3 0.3 M4-M7 0.15}
