@@ -74,11 +74,15 @@ set_routing_layers -signal [join $signal_layers -]
 puts [format "floorplan: cells %.1f um2, scan swap %.1f um2, SRAMs %.1f um2" $cell_area $swap_area $macro_area]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
-# SRAM rows
-# Numerator memories line the north edge turned R90, pins facing south; estimate memories
-# line the south edge turned R270, pins facing north. Slot s keeps its pair at one x, slots
-# 0 and 1 from the west edge inward and slots 2 and 3 from the east edge inward, so the
-# centre column between them is free of SRAMs over the full height.
+# SRAMs
+# The SRAMs stand upright, since their 24 nm M4 pins are reached only by an M4
+# wire in its own direction: turned on their side, no pin has an access point.
+# They stand side by side at the two ends of the die, centred in its height, so
+# the rows above and below them link the ends with the middle. Slots 0 and 1 lie
+# west of the centre column, mirrored so that their pins face east, and slots 2
+# and 3 east of it, pins facing west. Each SRAM has a channel of rows in front
+# of its pins for its wrapper registers, and the register port and the west-edge
+# ports get one more channel at the west edge.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -99,76 +103,47 @@ if {[dict size $srams] != 4} {
     error "floorplan: expected SRAMs of slots 0 to 3, found [lsort [dict keys $srams]]"
 }
 set sram [[ord::get_db] findMaster $sram_master]
-set sram_length [expr {[$sram getHeight] / double($dbu)}]
-set sram_depth [expr {[$sram getWidth] / double($dbu)}]
+set sram_width [expr {[$sram getWidth] / double($dbu)}]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_bottom $core_margin
 set core_top [expr {$core_margin + $core_height}]
-set pitch [expr {$sram_length + 2.0 * $sram_halo}]
-set slot_x [dict create \
-    0 $core_left \
-    1 [expr {$core_left + $pitch}] \
-    2 [expr {$core_right - $pitch - $sram_length}] \
-    3 [expr {$core_right - $sram_length}]]
-proc um {value} {
-    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
 proc on_grid {value step} {
     expr {round($value / $step) * $step}
 }
-# The turned pins land on no track, so each SRAM moves by less than a pitch toward the
-# middle of the die until its pins sit on the M4 tracks and under the M5 tracks.
-proc track_step {layer axis} {
-    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    lassign [$grid getGridPattern$axis 0] origin count step
-    list $origin $step
-}
-proc shift_onto {position origin step toward} {
-    set up [expr {($origin - $position) % $step}]
-    if {$toward > 0 || $up == 0} {
-        return $up
+
+# The SRAMs' y is a multiple of both the row height and the M4 pitch, which puts
+# every pin on an M4 track.
+set sram_y [on_grid [expr {$core_bottom + ($core_height - $sram_height) / 2.0}] $sram_y_step]
+set x [expr {$core_left + $sram_channel}]
+foreach slot {0 1} {
+    foreach kind {est num} {
+        set inst [dict get $srams $slot $kind]
+        place_macro -macro_name [$inst getName] -location [list [on_grid $x $site_width] $sram_y] -orientation MY -exact
+        set x [expr {$x + $sram_width + $sram_channel}]
     }
-    expr {$up - $step}
 }
-proc snap_pins {inst} {
-    set block [ord::get_db_block]
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
+set column_left $x
+set x [expr {$core_right - $sram_width}]
+foreach slot {3 2} {
+    foreach kind {est num} {
+        set inst [dict get $srams $slot $kind]
+        place_macro -macro_name [$inst getName] -location [list [on_grid $x $site_width] $sram_y] -orientation R0 -exact
+        set x [expr {$x - $sram_width - $sram_channel}]
     }
-    set box [$iterm getBBox]
-    set die [$block getDieArea]
-    lassign [track_step M5 X] x_origin x_step
-    lassign [track_step M4 Y] y_origin y_step
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set dx [shift_onto $x $x_origin $x_step [expr {[$die xMin] + [$die xMax] - 2 * $x}]]
-    set dy [shift_onto $y $y_origin $y_step [expr {[$die yMin] + [$die yMax] - 2 * $y}]]
-    lassign [$inst getLocation] x y
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
 }
-dict for {slot pair} $srams {
-    set x [on_grid [dict get $slot_x $slot] $site_width]
-    set north [expr {$core_top - $sram_depth}]
-    place_macro -macro_name [[dict get $pair num] getName] -location [list $x $north] -orientation R90 -exact
-    place_macro -macro_name [[dict get $pair est] getName] -location [list $x $core_bottom] -orientation R270 -exact
-    snap_pins [dict get $pair num]
-    snap_pins [dict get $pair est]
-}
+set column_right [expr {$x + $sram_width}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
     }
 }
 
-# Band and centre column
-set band_bottom [expr {$core_bottom + $sram_depth + $sram_halo}]
-set band_top [expr {$core_top - $sram_depth - $sram_halo}]
-set column_left [expr {[dict get $slot_x 1] + $sram_length + $sram_halo}]
-set column_right [expr {[dict get $slot_x 2] - $sram_halo}]
+# Centre column
+# It runs between the channels in front of slot 1's and slot 2's SRAMs.
 set column_middle [expr {($column_left + $column_right) / 2.0}]
-puts [format "floorplan: band y %.2f to %.2f, centre column x %.2f to %.2f" $band_bottom $band_top $column_left $column_right]
+puts [format "floorplan: SRAMs at y %.2f, centre column x %.2f to %.2f" $sram_y $column_left $column_right]
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -206,7 +181,7 @@ set_io_pin_constraint -region [edge_span top [expr {$column_middle + $llr_half}]
 set_io_pin_constraint -region [edge_span bottom $column_left $column_right] \
     -pin_names [port_names elem_*]
 set west_ports [concat [port_names cfg_*] [port_names clk_*] [port_names rst_*] [port_names scan_*] [port_names test_mode]]
-set_io_pin_constraint -region [edge_span left $band_bottom $band_top] -pin_names $west_ports
+set_io_pin_constraint -region [edge_span left $core_bottom $core_top] -pin_names $west_ports
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2 -min_distance_in_tracks
 
 # Report

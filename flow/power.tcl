@@ -24,19 +24,14 @@ add_pdn_connect -grid core -layers {M6 M9}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # SRAM grids
-# Turned on their side, the SRAMs' M4 supply stripes run north-south at 0.768 um per net,
-# so M5 straps lie along them with V4 cuts over their whole length. The straps are the
-# next legal M5 width over the 0.096 um stripes and centred on them. The stripes fall
-# differently in the two orientations. The straps span the stripes alone, so they stop
-# short of the signal pin edge and leave the pins open to M5.
-set stripe_width 0.096
-set sram_offset [dict create R90 0.192 R270 0.768]
-dict for {orientation stripe} $sram_offset {
-    set offset [expr {$stripe - ([dict get $sram_strap width] - $stripe_width) / 2.0}]
+# The SRAMs' M4 supply stripes run east-west, 0.384 um apart and alternating
+# between the nets, so M5 straps cross them with V4 cuts at every crossing. The
+# straps keep 1 um from the pin edge, which leaves the pins open on M4.
+foreach orientation {R0 MY} {
     define_pdn_grid -macro -cells $sram_master -orient $orientation -grid_over_pg_pins \
         -halo [list $sram_halo $sram_halo] -voltage_domains Core -name sram_$orientation
     add_pdn_stripe -grid sram_$orientation -layer M5 -width [dict get $sram_strap width] \
-        -spacing [expr {0.384 - [dict get $sram_strap width]}] -pitch [dict get $sram_strap pitch] -offset $offset
+        -spacing [dict get $sram_strap spacing] -pitch [dict get $sram_strap pitch] -offset [dict get $sram_strap offset]
     add_pdn_connect -grid sram_$orientation -layers {M4 M5}
     add_pdn_connect -grid sram_$orientation -layers {M5 M6}
 }

@@ -14,6 +14,10 @@ set tap_cell         TAPCELL_ASAP7_75t_L
 set tap_distance     25
 set sram_master      fakeram_256x128
 set sram_halo        2.0
+# A row shorter than 14 um beside a macro gets no taps, so a channel holds 14 um
+# of rows within the halos.
+set sram_channel     18.0
+set sram_y_step      2.16
 set column_density   65
 set signal_layers    {M2 M7}
 set pin_layers       {M4 M5}
@@ -49,7 +53,7 @@ set m5_strap         {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
 set m6_strap         {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
 set m8_strap         {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set m9_strap         {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
-set sram_strap       {width 0.12 pitch 1.536}
+set sram_strap       {width 0.12 spacing 0.264 pitch 2.304 offset 1.0}
 set v8_cut_pitch     0.114
 
 # Global placement

@@ -82,9 +82,13 @@ if {abs($utilization_pct - [dict get $targets utilization_pct]) > [dict get $tar
     pass [format "utilization %.1f%% of a %.2f x %.2f um core" $utilization_pct [um [$core dx]] [um [$core dy]]]
 }
 
-# SRAM rows and orientation
+# SRAMs
+# The SRAMs stand upright in one row across the core, slots 0 and 1 west of the
+# middle mirrored with their pins facing east, slots 2 and 3 east of it with their
+# pins facing west, and each slot's two SRAMs side by side.
 set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
-set row_slack [expr {round(0.1 * $dbu)}]
+set sram_faults [llength $findings]
+set sram_y {}
 set slot_x {}
 foreach inst $macros {
     set name [$inst getName]
@@ -93,23 +97,15 @@ foreach inst $macros {
         finding "$name names no slot"
         continue
     }
-    if {[string match *u_num* $name]} {
-        set want R90
-        set edge_gap [expr {[$core yMax] - [$box yMax]}]
-    } else {
-        set want R270
-        set edge_gap [expr {[$box yMin] - [$core yMin]}]
-    }
+    set want [expr {$slot < 2 ? "MY" : "R0"}]
     if {[$inst getOrient] ne $want} {
         finding "$name is turned [$inst getOrient], not $want"
-    }
-    if {$edge_gap < 0 || $edge_gap > $row_slack} {
-        finding "$name stands [um $edge_gap] um off its core edge"
     }
     set west [expr {[$box xMax] <= $middle}]
     if {$west != ($slot < 2)} {
         finding "$name of slot $slot lies on the wrong side of the centre"
     }
+    lappend sram_y [$box yMin]
     dict lappend slot_x $slot [$box xMin]
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         finding "$name is free to move"
@@ -118,13 +114,17 @@ foreach inst $macros {
 if {[llength $macros] != 8} {
     finding "[llength $macros] SRAMs, not 8"
 }
+if {[llength [lsort -unique $sram_y]] > 1} {
+    finding "the SRAMs do not stand in one row"
+}
+set pair_reach [expr {[[[lindex $macros 0] getMaster] getWidth] + round(($sram_channel + 0.1) * $dbu)}]
 dict for {slot positions} $slot_x {
-    if {[llength $positions] != 2 || abs([lindex $positions 0] - [lindex $positions 1]) > $row_slack} {
-        finding "slot $slot's SRAMs do not share one x"
+    if {[llength $positions] != 2 || abs([lindex $positions 0] - [lindex $positions 1]) > $pair_reach} {
+        finding "slot $slot's SRAMs do not stand side by side"
     }
 }
-if {![llength $findings]} {
-    pass "SRAMs: numerators R90 on the north edge, estimates R270 on the south edge, pairs aligned"
+if {[llength $findings] == $sram_faults} {
+    pass "SRAMs upright in one row, slots 0 and 1 west facing east, slots 2 and 3 east facing west"
 }
 
 # Halos
