@@ -1305,6 +1305,11 @@ module pusch_rx_tb;
     image = random_image(15'h0003);
     load_image(2, image, 0, "image with three repetitions done");
     expect_refused(OP_ARM, 2, 0, 1, "ARM without fresh and repetitions done at R");
+    expect_accepted(OP_ARM, 2, 1, "ARM with fresh and repetitions done at R");
+    expect_reg(slot_reg(2, R_STATUS), 32'h0000_00e9, 32'h0fff_01ff, "ARM with fresh");
+    expect_accepted(OP_STOP, 2, 0, "STOP with no subframe");
+    wait_idle(2, 200, "STOP with no subframe");
+    load_image(2, image, 0, "image with three repetitions done");
     reg_write(slot_reg(2, R_REPS), 4);
     expect_accepted(OP_ARM, 2, 0, "ARM");
 
@@ -1547,6 +1552,7 @@ module pusch_rx_tb;
     int hi;
     int offset;
     int probe;
+    string reference;
 
     // Replay 0 polls to bracket the first free cycle, then the bracket is halved,
     // then the follow-up command goes one cycle early and in the first free cycle.
@@ -1595,7 +1601,8 @@ module pusch_rx_tb;
       endcase
     end
     first = hi;
-    $display("%s: slot free from cycle %s + %0d", name, kind == S_ACTIVE ? "of the last element beat" : "E", first);
+    reference = kind == S_ACTIVE ? "of the last element beat" : "E";
+    $display("%s: slot free from cycle %s + %0d", name, reference, first);
     if (stated_offset != 0 && first != stated_offset) begin
       fail($sformatf("%s: slot free from cycle E + %0d, E + %0d stated", name, first, stated_offset));
     end
