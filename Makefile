@@ -29,8 +29,10 @@ SCAN      := $(FLOW_DIR)/scan/$(DESIGN).odb
 PLACE     := $(FLOW_DIR)/place/$(DESIGN).odb
 CTS       := $(FLOW_DIR)/cts/$(DESIGN).odb
 ROUTE     := $(FLOW_DIR)/route/$(DESIGN).odb
+DETAIL    := $(FLOW_DIR)/detail/$(DESIGN).odb
+FINAL     := $(FLOW_DIR)/final/$(DESIGN).odb
 
-.PHONY: synth floorplan power scan place cts route sram-access equivalence check-floorplan check-floorplan-fails early ci signoff-quick clean-flow
+.PHONY: synth floorplan power scan place cts route detail final gds sram-access equivalence check-floorplan check-floorplan-fails early ci signoff-quick clean-flow
 .DELETE_ON_ERROR:
 
 # Synthesis
@@ -68,7 +70,25 @@ route: $(ROUTE)
 $(ROUTE): $(CTS) flow/route.tcl $(LAYOUT_SETTINGS)
 	$(call run_layout,route)
 
-# Access to the turned SRAMs' pins, on the placed design
+detail: $(DETAIL)
+$(DETAIL): $(ROUTE) flow/detail.tcl $(LAYOUT_SETTINGS)
+	$(call run_layout,detail)
+
+final: $(FINAL)
+$(FINAL): $(DETAIL) flow/final.tcl $(LAYOUT_SETTINGS)
+	$(call run_layout,final)
+
+# GDS: the final DEF streamed with the cells' layouts; the kit's SRAM has none
+GDS       := $(FLOW_DIR)/final/$(DESIGN).gds
+GDS_FILES := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds: $(GDS)
+$(GDS): $(FINAL) flow/merge_gds.py
+	rm -f $@
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW_DIR)/final/$(DESIGN).def -rd out_file=$@ \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LEF_FILES)" -rd gds="$(GDS_FILES)" \
+	    -rd no_gds=fakeram_256x128 2>&1 | grep -v "DEF UNITS does not match"; test -s $@
+
+# Access to the SRAMs' pins, on the placed design
 sram-access: $(PLACE)
 	$(call run_layout,sram_access,$(FLOW_DIR)/sram_access)
 

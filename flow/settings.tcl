@@ -70,3 +70,11 @@ set hold_margin       10
 # Routing
 set clock_layers       {M5 M7}
 set routing_adjustment {M2 0.5 M3 0.3 M4-M7 0.15}
+
+# Fill
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
