@@ -125,3 +125,63 @@ hazards within a slot, the 180-cycle latency sum at M = 72, the area and
 outline arithmetic, pin counts per edge, bus routing along the band, a clk_cfg
 reset alone, and the scan plan's use of ``scan_en``, ``test_mode`` and lockup
 latches.
+
+Floorplan change: upright SRAMs
+-------------------------------
+
+The plan turned the SRAMs on their sides. On the trial floorplan their 24 nm
+M4 pins could not be entered, since each needs an M4 wire in M4's own
+direction, and a two-SRAM trial routed with 632 violations turned against none
+upright. The SRAMs now stand upright in one row centred in the core's height,
+slots 0 and 1 at the west end with pins facing east and slots 2 and 3 at the
+east end with pins facing west. This change was reviewed in the same way,
+against the requirements and the plan alone, on the layout that it gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The clock tree script unplugs each SRAM clock pin and hangs it on the
+       nearest leaf net, refusing only nets that a clock gate drives
+       directly. Leaves below a gate were taken: slot 3's estimate memory was
+       clocked through the drain's run gate, so an ACTIVE slot 3 would lose
+       every estimate access. Timing cannot see it, and equivalence ran only
+       before the tree.
+     - serious
+     - SRAM clock pins hang only on leaves of the ungated tree, and
+       equivalence also runs on the netlist after the clock tree.
+     - clock tree stage; equivalence of the clock tree netlist
+   * - 14
+     - Nothing ties a unit to a region. The wrapper registers of slots 0 and
+       1 were placed in the centre column, 240 um from their SRAM pins, and
+       the channels in front of the SRAMs hold parts of the drain and the
+       estimator. Timing holds (SRAM to output register 317 ps of slack,
+       register to SRAM 495 ps), so the long wire sits in the SRAM's own hop
+       rather than in the hop beyond the wrapper.
+     - moderate
+     - The specification states where the wrapper registers really sit and
+       which hop carries the long wire. Fencing them into the channels is not
+       done, since it would bring all five request buses past every SRAM.
+     - placement record with the slack of both SRAM hops
+   * - 15
+     - Global route reports 3,888 horizontal gcell edges over the adjusted
+       capacity, all at the two ends, 2,369 of them over an SRAM or its halo,
+       where M6 is the only horizontal signal layer. Detailed routing was
+       clean, but the 15% reserve is used up there.
+     - minor
+     - No change to the floorplan; the over-SRAM overflow is recorded with
+       each routed run so that growth is seen.
+     - global route record
+
+The reviewers found sound the pin capacity of every edge, the rows above and
+below the SRAMs (12 and 15 rows after the halos) and their taps, the memory
+read path at the slow corner with the SRAM's 10% derate, the clock latency and
+skew to the SRAM pins at both ends, and the joint of the SRAM supply stripes
+to the M5 straps. They did not check static IR drop, where 1,260 of about 1,980
+supply via stacks from M6 to M9 are missing, nor hold at the fast corner.
