@@ -991,17 +991,28 @@ module pusch_rx_tb;
     case_check(0, "size4", 400, latency);
     expect_errors(0, "context");
 
-    // A core reset at beat 200 of a LOAD, then a whole LOAD
+    // A core reset at beat 200 of a LOAD. The neighbour goes on with the image's
+    // tail, which the next LOAD takes as an image framed short, and only a whole
+    // image after that loads.
     command(OP_LOAD, 2, 0, exec);
     base = u_load.taken;
+    u_load.gap_percent = 0;
     push_image(second);
     while (u_load.taken < base + 200) begin
       step(1);
     end
     from = cycle + 1;
-    core_reset(from, from + 5, 1'b1);
+    core_reset(from, from + 5, 1'b0);
     step(4);
     expect_reset_state("core reset in a load");
+    if (u_load.pending() == 0) begin
+      fail("the image's tail was taken with no LOAD in progress");
+    end
+    command(OP_LOAD, 2, 0, exec);
+    wait_load_taken(2000, "tail of an image cut by a core reset");
+    wait_idle(2, 200, "tail of an image cut by a core reset");
+    expect_errors(E_LOAD, "tail of an image cut by a core reset");
+    expect_reg(slot_reg(2, R_STATUS), 0, 32'hf, "tail of an image cut by a core reset");
     load_image(2, third, 20, "load after a core reset");
     store_image(2, stored_form(third), 50, "load after a core reset");
     expect_errors(0, "context");
@@ -1532,6 +1543,9 @@ module pusch_rx_tb;
     if (kind == S_STORE) begin
       stated = u_store.last_taken_cycle + 1;
     end
+    if (kind == S_STORE || kind == S_SWAP || (probe == PROBE_COMMAND && outcome && follow == OP_STORE)) begin
+      compare_store(stored_form(scenario_picture), "scenario");
+    end
     if (kind == S_DRAIN || (probe == PROBE_COMMAND && outcome && follow == OP_DRAIN)) begin
       wait_drain("scenario");
     end
@@ -1608,6 +1622,50 @@ module pusch_rx_tb;
     end
   endtask
 
+  // A case whose DRAIN executes in the first cycle free after its last element
+  // beat, so that a slot freed before its last numerator write gives wrong LLRs
+  task automatic test_drain_when_free(input int first);
+    image_t image;
+    longint exec;
+    longint last;
+    longint base;
+    int total;
+    logic [31:0] value;
+
+    read_case(2, "size2");
+    configure(2, case_param(2, P_CONFIG), case_param(2, P_REPS), case_param(2, P_NOISE), case_param(2, P_THRESHOLD));
+    case_picture(2, image);
+    load_image(2, image, 0, "drain when free");
+    command(OP_ARM, 2, case_param(2, P_FRESH)[0], exec);
+    base = u_elem.taken;
+    total = int'(case_param(2, P_BEATS));
+    u_elem.gap_percent = 0;
+    case_push(2, 0, case_subframes(2));
+    while (u_elem.taken < base + total - 108) begin
+      step(1);
+    end
+    last = u_elem.last_taken_cycle + 2 * 108;
+    for (int i = 0; i < int'(case_param(2, P_LLR_BEATS)); i++) begin
+      u_llr.expected.push_back(case_llr(2, i));
+    end
+    u_llr.compare = 1;
+    u_llr.start(last + first, case_m(2), 2'd2, case_qam16(2));
+    u_cfg.write_at(A_COMMAND, command_word(OP_DRAIN, 2, 0), last + first);
+    if (u_elem.last_taken_cycle != last) begin
+      fail($sformatf("drain when free: last element beat in cycle %0d, %0d foreseen", u_elem.last_taken_cycle, last));
+    end
+    expect_errors(0, "DRAIN in the first free cycle after a case");
+    wait_drain("drain when free");
+    u_llr.expected.delete();
+    wait_idle(2, 200, "drain when free");
+    slot_status(2, value);
+    if ((value & 32'h0fff_01ff) !== case_param(2, P_STATUS)) begin
+      fail($sformatf("drain when free: STATUS %h, %h expected", value, case_param(2, P_STATUS)));
+    end
+    case_result(2, image);
+    store_image(2, image, 100, "drain when free");
+  endtask
+
   task automatic test_first_cycles();
     int kinds [$];
     string names [$];
@@ -1623,6 +1681,9 @@ module pusch_rx_tb;
     names = '{"LOAD", "STORE", "SWAP", "DRAIN", "ACTIVE to IDLE"};
     foreach (kinds[i]) begin
       first_cycle_test(kinds[i], 1, names[i], first);
+      if (kinds[i] == S_ACTIVE) begin
+        test_drain_when_free(first);
+      end
 
       // Configuration writes are refused while the slot is busy, and taken once it is free
       if (kinds[i] == S_DRAIN) begin
