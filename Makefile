@@ -13,6 +13,8 @@ CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS
                SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
 LIB_FILES := $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_GROUPS)))) \
              $(LIB_DIR)/fakeram_256x128.lib
+# Fast corner for hold in layout; the SRAM has one typical view for both
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(filter-out %fakeram_256x128.lib,$(LIB_FILES))) $(LIB_DIR)/fakeram_256x128.lib
 LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
              $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -20,7 +22,7 @@ LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 include tools/tools.mk
 
-export DESIGN FLOW_DIR THREADS PLATFORM SDC LIB_FILES LEF_FILES
+export DESIGN FLOW_DIR THREADS PLATFORM SDC LIB_FILES FAST_LIB_FILES LEF_FILES
 
 NETLIST   := $(FLOW_DIR)/synth/$(DESIGN).v
 FLOORPLAN := $(FLOW_DIR)/floorplan/$(DESIGN).odb

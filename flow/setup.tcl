@@ -12,8 +12,13 @@ set_thread_count $::env(THREADS)
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
+# Setup is repaired at the slow corner, hold at both.
+define_corners slow fast
 foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
 }
 set_dont_use $dont_use
 
