@@ -1632,38 +1632,38 @@ module pusch_rx_tb;
     int total;
     logic [31:0] value;
 
-    read_case(2, "size2");
-    configure(2, case_param(2, P_CONFIG), case_param(2, P_REPS), case_param(2, P_NOISE), case_param(2, P_THRESHOLD));
-    case_picture(2, image);
-    load_image(2, image, 0, "drain when free");
-    command(OP_ARM, 2, case_param(2, P_FRESH)[0], exec);
+    read_case(1, "size2");
+    configure(1, case_param(1, P_CONFIG), case_param(1, P_REPS), case_param(1, P_NOISE), case_param(1, P_THRESHOLD));
+    case_picture(1, image);
+    load_image(1, image, 0, "drain when free");
+    command(OP_ARM, 1, case_param(1, P_FRESH)[0], exec);
     base = u_elem.taken;
-    total = int'(case_param(2, P_BEATS));
+    total = int'(case_param(1, P_BEATS));
     u_elem.gap_percent = 0;
-    case_push(2, 0, case_subframes(2));
+    case_push(1, 0, case_subframes(1));
     while (u_elem.taken < base + total - 108) begin
       step(1);
     end
     last = u_elem.last_taken_cycle + 2 * 108;
-    for (int i = 0; i < int'(case_param(2, P_LLR_BEATS)); i++) begin
-      u_llr.expected.push_back(case_llr(2, i));
+    for (int i = 0; i < int'(case_param(1, P_LLR_BEATS)); i++) begin
+      u_llr.expected.push_back(case_llr(1, i));
     end
     u_llr.compare = 1;
-    u_llr.start(last + first, case_m(2), 2'd2, case_qam16(2));
-    u_cfg.write_at(A_COMMAND, command_word(OP_DRAIN, 2, 0), last + first);
+    u_llr.start(last + first, case_m(1), 2'd1, case_qam16(1));
+    u_cfg.write_at(A_COMMAND, command_word(OP_DRAIN, 1, 0), last + first);
     if (u_elem.last_taken_cycle != last) begin
       fail($sformatf("drain when free: last element beat in cycle %0d, %0d foreseen", u_elem.last_taken_cycle, last));
     end
     expect_errors(0, "DRAIN in the first free cycle after a case");
     wait_drain("drain when free");
     u_llr.expected.delete();
-    wait_idle(2, 200, "drain when free");
-    slot_status(2, value);
-    if ((value & 32'h0fff_01ff) !== case_param(2, P_STATUS)) begin
-      fail($sformatf("drain when free: STATUS %h, %h expected", value, case_param(2, P_STATUS)));
+    wait_idle(1, 200, "drain when free");
+    slot_status(1, value);
+    if ((value & 32'h0fff_01ff) !== case_param(1, P_STATUS)) begin
+      fail($sformatf("drain when free: STATUS %h, %h expected", value, case_param(1, P_STATUS)));
     end
-    case_result(2, image);
-    store_image(2, image, 100, "drain when free");
+    case_result(1, image);
+    store_image(1, image, 100, "drain when free");
   endtask
 
   task automatic test_first_cycles();
