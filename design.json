@@ -51,7 +51,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "pusch_rx_tb",
+    "files": [
+      "tb/models/fakeram_256x128.sv",
+      "tb/cfg_driver.sv",
+      "tb/elem_driver.sv",
+      "tb/ctx_load_driver.sv",
+      "tb/ctx_store_monitor.sv",
+      "tb/llr_monitor.sv",
+      "tb/case_data.sv",
+      "tb/protocol_checks.sv",
+      "tb/pusch_rx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=commands",
+      "+test=sizes",
+      "+test=hopping",
+      "+test=broken",
+      "+test=context",
+      "+test=resets",
+      "+test=workload"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/pusch_model.py",
   "macros": [

@@ -262,16 +262,22 @@ Busy intervals
 ~~~~~~~~~~~~~~
 
 A slot is busy from the cycle it leaves a state until its previous owner has
-finished, and refuses commands meanwhile. The bench may issue the next command
-in the first cycle that STATUS shows the slot not busy.
+finished, and refuses commands meanwhile. A command may execute in the first
+cycle that the slot is not busy, which is the cycle given below.
 
 ==================  ==========================================================================
-Transition          Busy until
+Transition          First cycle not busy
 ==================  ==========================================================================
-ACTIVE to IDLE      the last numerator or estimate write of the final subframe is in the memory
-DRAINING to IDLE    the last LLR beat has left the port, cycle E + 3 + 11 x M + 180
-CONTEXT to IDLE     the last load write is in the memory, or the last store beat is taken
+ACTIVE to IDLE      the cycle after the last numerator or estimate write of the final subframe
+                    is in the memory, 7 cycles after its last element beat is taken
+DRAINING to IDLE    the cycle after the last LLR beat is on the port, E + 3 + 11 x M + 181
+LOAD                the cycle after the write of beat 414 is in the memory, E + 419 when the
+                    neighbour sends without gaps
+STORE               the second cycle after the last beat is taken
+SWAP                the later of the two, E + 838 without gaps
 ==================  ==========================================================================
+
+``ctx_ld_ready`` stays low while no slot is in CONTEXT.
 
 Resets
 ------

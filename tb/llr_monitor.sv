@@ -1,7 +1,9 @@
 // LLR port checker: beat values, framing, order and per-symbol latency
 `timescale 1ns/1ps
 
-module llr_monitor (
+module llr_monitor #(
+  parameter int FIRST_READ = 3
+) (
   input  logic        clk,
   input  longint      cycle,
   input  logic        checking,
@@ -103,7 +105,7 @@ module llr_monitor (
         end
         symbol = index / m;
         if ((index + 1) % m == 0) begin
-          latency[symbol] = int'(now - (exec_cycle + 2 + longint'(symbol) * m));
+          latency[symbol] = int'(now - (exec_cycle + FIRST_READ + longint'(symbol) * m));
           if (latency[symbol] < latency_min) begin
             latency_min = latency[symbol];
           end

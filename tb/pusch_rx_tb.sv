@@ -48,6 +48,8 @@ module pusch_rx_tb;
   localparam int IMAGE_BEATS = 415;
   localparam int SUBFRAME_BEATS = 1008;
   localparam int LATENCY = 180;
+  // the drain's first read comes three cycles after the DRAIN executes
+  localparam int FIRST_READ = 3;
   localparam int LATENCY_BOUND = 200;
 
   typedef logic [127:0] image_t [0:IMAGE_BEATS-1];
@@ -169,7 +171,7 @@ module pusch_rx_tb;
     .ctx_st_last  (ctx_st_last)
   );
 
-  llr_monitor u_llr (
+  llr_monitor #(.FIRST_READ(FIRST_READ)) u_llr (
     .clk       (clk_core),
     .cycle     (cycle),
     .checking  (checking),
@@ -481,7 +483,7 @@ module pusch_rx_tb;
     u_cfg.request(1'b1, A_COMMAND, command_word(OP_DRAIN, slot, 0), 0, unused);
     u_llr.start(u_cfg.exec_cycle, m, 2'(slot), qam16);
     u_cfg.lower();
-    last_cycle = u_cfg.exec_cycle + 2 + 11 * m + LATENCY_BOUND + 20;
+    last_cycle = u_cfg.exec_cycle + FIRST_READ + 11 * m + LATENCY_BOUND + 20;
     while (!u_llr.done && u_llr.active) begin
       step(1);
       if (cycle > last_cycle) begin
@@ -498,9 +500,9 @@ module pusch_rx_tb;
     if (u_llr.latency_max > LATENCY_BOUND || u_llr.latency_max != LATENCY) begin
       fail($sformatf("%s: symbol latency %0d at M = %0d, %0d stated", what, u_llr.latency_max, m, LATENCY));
     end
-    if (u_llr.end_cycle != u_cfg.exec_cycle + 2 + 11 * m + LATENCY) begin
+    if (u_llr.end_cycle != u_cfg.exec_cycle + FIRST_READ + 11 * m + LATENCY) begin
       fail($sformatf("%s: last beat in cycle E + %0d, E + %0d stated", what, u_llr.end_cycle - u_cfg.exec_cycle,
-                     2 + 11 * m + LATENCY));
+                     FIRST_READ + 11 * m + LATENCY));
     end
     u_llr.expected.delete();
     wait_idle(slot, 200, what);
@@ -766,11 +768,11 @@ module pusch_rx_tb;
 
     drain_longest = 0;
     case_check(0, "workload0", 20000, latency);
-    drain_longest = u_llr.end_cycle - (u_llr.exec_cycle + 2);
+    drain_longest = u_llr.end_cycle - (u_llr.exec_cycle + FIRST_READ);
     wait_stream(u_elem.pending() * 3 + 100, "workload");
     case_check(1, "workload1", 400, latency);
-    if (u_llr.end_cycle - (u_llr.exec_cycle + 2) > drain_longest) begin
-      drain_longest = u_llr.end_cycle - (u_llr.exec_cycle + 2);
+    if (u_llr.end_cycle - (u_llr.exec_cycle + FIRST_READ) > drain_longest) begin
+      drain_longest = u_llr.end_cycle - (u_llr.exec_cycle + FIRST_READ);
     end
 
     // The first subframe also fills the input path, so the figure is taken from the second on
@@ -1468,7 +1470,7 @@ module pusch_rx_tb;
         u_llr.compare = 0;
         u_llr.start(origin, 12, 2'(slot), 1'b0);
         command_at(OP_DRAIN, slot, 0, origin);
-        stated = origin + 2 + 11 * 12 + LATENCY + 1;
+        stated = origin + FIRST_READ + 11 * 12 + LATENCY + 1;
         follow = OP_STORE;
       end
       S_STORE: begin
@@ -1541,7 +1543,7 @@ module pusch_rx_tb;
       wait_store_beats(IMAGE_BEATS, 3000, "scenario");
     end
     if (kind == S_STORE) begin
-      stated = u_store.last_taken_cycle + 1;
+      stated = u_store.last_taken_cycle + 2;
     end
     if (kind == S_STORE || kind == S_SWAP || (probe == PROBE_COMMAND && outcome && follow == OP_STORE)) begin
       compare_store(stored_form(scenario_picture), "scenario");
