@@ -14,7 +14,8 @@ LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 # The reference is the RTL with scan_out taken off, since scan stitching rewires it.
 # The netlist copy loses the same ports. scan_en is held low, so scan flops act as
 # plain ones, and the two clocks are compared without glitch or crossing rules.
-EQUIVALENCE_DIR = $(FLOW_DIR)/equivalence
+# The second argument names the folder, by default equivalence/ in the flow's.
+EQUIVALENCE_DIR = $(or $(2),$(FLOW_DIR)/equivalence)
 define equivalence
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(SYNTHESIS_TOOL) ref --top $(DESIGN) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
