@@ -30,11 +30,12 @@ POWER     := $(FLOW_DIR)/power/$(DESIGN).odb
 SCAN      := $(FLOW_DIR)/scan/$(DESIGN).odb
 PLACE     := $(FLOW_DIR)/place/$(DESIGN).odb
 CTS       := $(FLOW_DIR)/cts/$(DESIGN).odb
+SHIFT     := $(FLOW_DIR)/shift/$(DESIGN).odb
 ROUTE     := $(FLOW_DIR)/route/$(DESIGN).odb
 DETAIL    := $(FLOW_DIR)/detail/$(DESIGN).odb
 FINAL     := $(FLOW_DIR)/final/$(DESIGN).odb
 
-.PHONY: synth floorplan power scan place cts route detail final gds sram-access equivalence check-floorplan check-floorplan-fails early ci signoff-quick clean-flow
+.PHONY: synth floorplan power scan place cts shift route detail final gds equivalence-cts equivalence-final sram-access equivalence check-floorplan check-floorplan-fails early ci signoff-quick clean-flow
 .DELETE_ON_ERROR:
 
 # Synthesis
@@ -68,8 +69,12 @@ cts: $(CTS)
 $(CTS): $(PLACE) flow/cts.tcl $(LAYOUT_SETTINGS)
 	$(call run_layout,cts)
 
+shift: $(SHIFT)
+$(SHIFT): $(CTS) flow/shift.tcl $(LAYOUT_SETTINGS)
+	$(call run_layout,shift)
+
 route: $(ROUTE)
-$(ROUTE): $(CTS) flow/route.tcl $(LAYOUT_SETTINGS)
+$(ROUTE): $(SHIFT) flow/route.tcl $(LAYOUT_SETTINGS)
 	$(call run_layout,route)
 
 detail: $(DETAIL)
@@ -129,9 +134,16 @@ ci:
 signoff-quick:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/so-ci
 
-# Equivalence of the placed netlist against the RTL
+# Equivalence of the placed netlist against the RTL, and of the netlists after the
+# clock tree, whose SRAM clock pins and gated branches it rewires, and the final one
 equivalence: $(PLACE)
 	$(call equivalence,$(FLOW_DIR)/place/$(DESIGN).v)
+
+equivalence-cts: $(CTS)
+	$(call equivalence,$(FLOW_DIR)/cts/$(DESIGN).v,$(FLOW_DIR)/equivalence_cts)
+
+equivalence-final: $(FINAL)
+	$(call equivalence,$(FLOW_DIR)/final/$(DESIGN).v,$(FLOW_DIR)/equivalence_final)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

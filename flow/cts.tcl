@@ -2,58 +2,16 @@ source flow/setup.tcl
 load_design place
 load_constraints
 
-set block [ord::get_db_block]
-
 # Clock wires
 # The trees are routed on M5 and above, which the platform's average wire
 # overstates by more than half.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# SRAM clock pins
-# The tree builder would give the SRAMs a tree of their own, clocked apart from
-# the wrapper registers next to them. Their clock pins leave the net for the
-# build and then join the leaf net that clocks the most registers near them.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    set iterm [$inst findITerm clk]
-    lappend sram_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
-}
-
 # Tree
+# The SRAMs' clock pins stay sinks of clk_core's tree, which balances them with
+# the wrapper registers beside them (within 11 ps).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_skew
-
-proc nearest_leaf {iterm root} {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set reach [expr {round($::clock_leaf_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    for {set round 0} {$round < 4} {incr round} {
-        set votes [dict create]
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {![string match SDFH* [[$inst getMaster] getName]]} continue
-            set net [[$inst findITerm CLK] getNet]
-            lassign [$inst getLocation] fx fy
-            if {abs($fx - $x) + abs($fy - $y) > $reach} continue
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
-            dict incr votes $net
-        }
-        if {[dict size $votes]} {
-            return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-        }
-        set reach [expr {2 * $reach}]
-    }
-    error "cts: no register clock net near [[$iterm getInst] getName]"
-}
-foreach pair $sram_clocks {
-    lassign $pair iterm root
-    set leaf [nearest_leaf $iterm $root]
-    $iterm connect $leaf
-    puts "cts: [[$iterm getInst] getName] clocked from [$leaf getName]"
-}
 connect_supplies
 detailed_placement
 

@@ -12,7 +12,9 @@ write_db $stage_dir/global.odb
 source flow/scan_chains.tcl
 
 # Electrical repair
-# scan_en and the other wide nets get their buffer trees here.
+# Every switching port gets a buffer of its own. scan_en and the other wide nets
+# get their buffer trees here.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 connect_supplies

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_design cts
+load_design shift
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]

@@ -33,9 +33,9 @@ proc load_design {previous} {
     }
 }
 
-proc load_constraints {} {
+proc load_constraints {{mode implement}} {
     global platform
-    set ::env(SDC_MODE) implement
+    set ::env(SDC_MODE) $mode
     read_sdc $::env(SDC)
     source $platform/setRC.tcl
 }
