@@ -312,6 +312,156 @@ def workload_case(name, seed, slot, qam16, k, first_hop):
     return case
 
 
+class DrainCase(Case):
+    """A slot image drained as loaded, with no subframes: LOAD, DRAIN and STORE.
+
+    The numerators and denominators are chosen rather than received, so that
+    every exponent of the reciprocal and every normalization shift occurs, and
+    the LLR shift of 0 shows the low bits of the IDFT outputs.
+    """
+
+    def __init__(self, name, seed, slot, config, noise, threshold):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.slot_number = slot
+        self.config = config
+        config.noise = noise
+        config.threshold = threshold
+        config.llr_shift = 0
+        size = config.size
+        self.denominator = [0] * size
+        self.numerator = [[(0, 0)] * size for _ in range(12)]
+        self.stream_errors = 0
+
+    def exponent(self, p):
+        value = max(model.satu(self.denominator[p] + self.config.noise, 32), 1)
+        return value.bit_length() - 1
+
+    def spread_denominators(self, low, high, with_noise=True):
+        """Exponents from low to high across the positions, random mantissas.
+        With with_noise the exponents are those of denominator plus noise."""
+        size = self.config.size
+        for p in range(size):
+            e = low + (p * 7) % (high - low + 1)
+            if e >= 15:
+                value = (self.rng.randrange(1 << 15, 1 << 16) << (e - 15)) | self.rng.getrandbits(e - 15)
+            else:
+                value = self.rng.randrange(1 << e, 1 << (e + 1))
+            self.denominator[p] = max(value - self.config.noise, 0) if with_noise else value
+
+    def fit(self, target, p):
+        """The numerator whose normalized value comes closest to target."""
+        value = max(model.satu(self.denominator[p] + self.config.noise, 32), 1)
+        e, r = model.reciprocal(value)
+        parts = []
+        for part in target:
+            guess = round(part * (1 << e) / (r << 12))
+            best = min((guess - 1, guess, guess + 1),
+                       key=lambda n: abs(model.sat(model.rnd(n * r << 12, e), 16) - part))
+            parts.append(model.sat(best, 16))
+        return tuple(parts)
+
+    def constant(self, symbol, value):
+        """The same X at every position: IDFT outputs but one stay near zero, so an
+        error in any X shows in all of them."""
+        self.numerator[symbol] = [self.fit(value, p) for p in range(self.config.size)]
+
+    def small(self, symbol, amplitude, lowest_exponent=0):
+        """Random small X where the exponent allows, so no output saturates."""
+        for p in range(self.config.size):
+            if self.exponent(p) >= lowest_exponent:
+                target = (self.rng.randint(-amplitude, amplitude), self.rng.randint(-amplitude, amplitude))
+                self.numerator[symbol][p] = self.fit(target, p)
+
+    def sparse(self, symbol, count, amplitude, lowest_exponent):
+        """A few small numerators at positions of a large enough exponent."""
+        positions = [p for p in range(self.config.size) if self.exponent(p) >= lowest_exponent]
+        for p in self.rng.sample(positions, min(count, len(positions))):
+            self.numerator[symbol][p] = (self.rng.randint(-amplitude, amplitude),
+                                         self.rng.randint(-amplitude, amplitude))
+
+    def large(self, symbol, low, high):
+        """Random numerators of low to high in magnitude, mostly saturating X."""
+        for p in range(self.config.size):
+            self.numerator[symbol][p] = tuple(self.rng.choice((-1, 1)) * self.rng.randrange(low, high)
+                                              for _ in range(2))
+
+    def finish(self):
+        numerator_words = [self.rng.getrandbits(128) for _ in range(model.NUMERATOR_WORDS)]
+        size = self.config.size
+        for symbol in range(12):
+            for p in range(size):
+                address = model.numerator_address(symbol, p)
+                numerator_words[address] = model.set_lane(numerator_words[address], p % 4,
+                                                          model.lane_from_complex(self.numerator[symbol][p]))
+        for p in range(size):
+            address = model.denominator_address(p)
+            numerator_words[address] = model.set_lane(numerator_words[address], p % 4, self.denominator[p])
+        estimate_words = [self.rng.getrandbits(128) for _ in range(model.ESTIMATE_WORDS)]
+        # header: no repetitions, nothing fresh, so DRAIN is allowed at once
+        self.load = [0] + numerator_words + estimate_words
+        self.fresh = False
+        self.beats = []
+        self.subframes = 0
+        self.slot = model.Slot(self.slot_number, self.config, self.load)
+        self.llr = model.drain(self.slot)
+        self.store = self.slot.image()
+
+    def summary(self):
+        count = len(self.llr) * 4
+        saturated = sum(1 for beat in self.llr for llr in model.unpack_llr(beat)["llrs"] if llr in (-32, 31))
+        exponents = sorted(set(self.exponent(p) for p in range(self.config.size)))
+        modulation = "16QAM" if self.config.qam16 else "QPSK"
+        return (f"{self.name:16s} slot {self.slot_number} M {self.config.size:2d} {modulation:5s} "
+                f"drain only, exponents {exponents[0]} to {exponents[-1]} noise {self.config.noise} "
+                f"LLR saturated {saturated / count:.3f}")
+
+
+def drain_fine_case():
+    """6 PRB QPSK, exponents 24 to 31: normalization shifts 12 to 19 with fine control of X."""
+    case = DrainCase("drain_fine", 114, 3, config(6, (0, 0), 0, 0, 1), 1000, 0)
+    case.spread_denominators(24, 31)
+    # position 1 gets v = 0x0FFFF000, where r x 2^12 / 2^e is exactly 1 and X equals the numerator
+    case.denominator[1] = 0x0FFFF000 - case.config.noise
+    for symbol, value in enumerate(((3000, 2000), (-1500, 2500), (30000, -20000), (-10000, 7000), (800, -600))):
+        case.constant(symbol, value)
+    for symbol, amplitude in ((5, 10), (6, 20), (7, 40), (8, 60)):
+        case.small(symbol, amplitude)
+    case.large(9, 8192, 32768)
+    case.large(10, 8192, 32768)
+    # X[1] alone: row 4 of the first stage sums to 4 above a rounding boundary in Q,
+    # so an error of a few units there shows in four outputs
+    case.numerator[11][1] = (73, -100)
+    return case
+
+
+def drain_coarse_case():
+    """5 PRB 16QAM, exponents 0 to 23 and a zero denominator: shifts 0 to 11 and saturation."""
+    case = DrainCase("drain_coarse", 115, 2, config(5, (0, 1), 1, 0, 2), 0, 12)
+    case.spread_denominators(0, 23)
+    case.denominator[5] = 0
+    for symbol in range(3):
+        case.sparse(symbol, 6, 3, 17)
+    for symbol in range(3, 6):
+        case.sparse(symbol, 10, 6, 20)
+    case.large(6, 1, 32768)
+    case.large(7, 1, 32768)
+    case.large(8, 1, 8)
+    case.large(9, 1, 8)
+    case.small(10, 60, 20)
+    case.small(11, 200, 22)
+    return case
+
+
+def drain_noise_case():
+    """3 PRB QPSK with a noise term that saturates the sum for the larger denominators."""
+    case = DrainCase("drain_noise", 116, 1, config(3, (3, 1), 0, 0, 3), 0xFFFF0000, 0)
+    case.spread_denominators(0, 31, with_noise=False)
+    for symbol in range(12):
+        case.small(symbol, 4 + 6 * symbol)
+    return case
+
+
 def all_cases():
     return [
         size_case("size1", 101, 0, 1, (2, 4), 0, 0, 2, 0),
@@ -327,6 +477,9 @@ def all_cases():
         saturate_case(),
         workload_case("workload0", 111, 0, 1, 3, 0),
         workload_case("workload1", 112, 1, 0, 0, 1),
+        drain_fine_case(),
+        drain_coarse_case(),
+        drain_noise_case(),
     ]
 
 

@@ -40,6 +40,7 @@ module pusch_rx_tb;
   localparam int P_NOISE = 3;
   localparam int P_THRESHOLD = 4;
   localparam int P_FRESH = 5;
+  localparam int P_SUBFRAMES = 6;
   localparam int P_BEATS = 7;
   localparam int P_LLR_BEATS = 8;
   localparam int P_M = 9;
@@ -51,6 +52,8 @@ module pusch_rx_tb;
   // the drain's first read comes three cycles after the DRAIN executes
   localparam int FIRST_READ = 3;
   localparam int LATENCY_BOUND = 200;
+  // an ACTIVE slot whose allocation ends early is free 7 cycles after its last beat
+  localparam int ACTIVE_FREE = 7;
 
   typedef logic [127:0] image_t [0:IMAGE_BEATS-1];
 
@@ -58,6 +61,7 @@ module pusch_rx_tb;
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_cfg_n = 1'b0;
+  logic test_mode = 1'b0;
   logic checking = 1'b0;
   longint cycle = 0;
   real period_ns = 0.8889;
@@ -126,7 +130,7 @@ module pusch_rx_tb;
     .cfg_ack      (cfg_ack),
     .cfg_rdata    (cfg_rdata),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (16'h0000),
     .scan_out     (scan_out)
   );
@@ -627,7 +631,8 @@ module pusch_rx_tb;
     return case_param(slot, P_CONFIG)[9];
   endfunction
 
-  // Read a case for a slot, configure the slot, load its image and ARM it
+  // Read a case for a slot, configure the slot, load its image and ARM it.
+  // A case without subframes is drained as loaded, with no ARM.
   task automatic case_setup(input int slot, input string name, input int gap_percent);
     image_t image;
     longint exec;
@@ -637,7 +642,9 @@ module pusch_rx_tb;
               case_param(slot, P_NOISE), case_param(slot, P_THRESHOLD));
     case_picture(slot, image);
     load_image(slot, image, gap_percent, name);
-    command(OP_ARM, slot, case_param(slot, P_FRESH)[0], exec);
+    if (case_param(slot, P_SUBFRAMES) != 0) begin
+      command(OP_ARM, slot, case_param(slot, P_FRESH)[0], exec);
+    end
   endtask
 
   // Queue subframes first to first + count - 1 of the slot's case
@@ -728,6 +735,19 @@ module pusch_rx_tb;
       end
     end
     $display("FIGURE latency_cycles %0d", common);
+
+    // Images drained as loaded, with chosen numerators and denominators and an LLR
+    // shift of 0, so that low-order errors of the drain's arithmetic show
+    names = '{"drain_fine", "drain_coarse", "drain_noise"};
+    slots = '{1, 3, 0};
+    foreach (names[i]) begin
+      case_setup(slots[i], names[i], 0);
+      case_check(slots[i], names[i], 400, latency);
+      if (latency != common) begin
+        fail($sformatf("%s: latency %0d at M = %0d differs from %0d at other sizes", names[i], latency,
+                       case_m(slots[i]), common));
+      end
+    end
     expect_errors(0, "sizes");
     expect_reg(A_STREAM_ERRORS, 0, 32'hffff, "sizes");
     expect_reg(A_DROPPED, 0, 32'hffff, "sizes");
@@ -1005,10 +1025,12 @@ module pusch_rx_tb;
     end
     from = cycle + 1;
     core_reset(from, from + 5, 1'b0);
+    base = u_load.taken;
     step(4);
     expect_reset_state("core reset in a load");
-    if (u_load.pending() == 0) begin
-      fail("the image's tail was taken with no LOAD in progress");
+    // ctx_ld_ready stays low while no slot is in CONTEXT, though the neighbour offers
+    if (u_load.taken != base || u_load.pending() == 0) begin
+      fail($sformatf("%0d beats of the image's tail taken with no LOAD in progress", u_load.taken - base));
     end
     command(OP_LOAD, 2, 0, exec);
     wait_load_taken(2000, "tail of an image cut by a core reset");
@@ -1157,6 +1179,57 @@ module pusch_rx_tb;
     expect_errors(0, "register port resets");
     expect_reg(A_STREAM_ERRORS, 0, 32'hffff, "register port resets");
     expect_reg(A_DROPPED, 0, 32'hffff, "register port resets");
+
+    // The first access after a register port reset is registered once the reset has
+    // passed its two-flop synchronizer, and at once in test mode, where it bypasses it
+    reset_release_test();
+  endtask
+
+  // clk_cfg edges from 1 ns after an edge to the one that sees cfg_ack high, for a
+  // read raised at the next falling edge, with or without a register port reset
+  // released at the start
+  task automatic release_to_ack(input bit after_reset, output int edges);
+    logic [31:0] value;
+
+    @(posedge clk_cfg);
+    #1.0;
+    if (after_reset) begin
+      rst_cfg_n = 1'b1;
+    end
+    fork
+      u_cfg.read(A_ID, value);
+      begin
+        edges = 0;
+        do begin
+          @(posedge clk_cfg);
+          edges++;
+        end while (cfg_ack !== 1'b1 && edges < 40);
+      end
+    join
+    if (value !== ID_VALUE) begin
+      fail($sformatf("read of ID after a register port reset gave %h", value));
+    end
+  endtask
+
+  task automatic reset_release_test();
+    int plain;
+    int edges;
+
+    release_to_ack(1'b0, plain);
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      @(posedge clk_cfg);
+      #1.0;
+      rst_cfg_n = 1'b0;
+      repeat (3) @(posedge clk_cfg);
+      release_to_ack(1'b1, edges);
+      test_mode = 1'b0;
+      if (edges != plain + (mode == 0 ? 2 : 0)) begin
+        fail($sformatf("%s: a read raised as the register port reset ended saw cfg_ack after %0d clk_cfg edges, %0d expected",
+                       mode == 0 ? "functional mode" : "test mode", edges, plain + (mode == 0 ? 2 : 0)));
+      end
+    end
+    expect_errors(0, "register port reset release");
   endtask
 
   // Commands: the register map, every refusal of the command table, config writes
@@ -1465,6 +1538,7 @@ module pusch_rx_tb;
           step(1);
         end
         origin = u_elem.last_taken_cycle + 2 * (SUBFRAME_BEATS - 900);
+        stated = origin + ACTIVE_FREE;
       end
       S_DRAIN: begin
         u_llr.compare = 0;
@@ -1620,7 +1694,7 @@ module pusch_rx_tb;
     reference = kind == S_ACTIVE ? "of the last element beat" : "E";
     $display("%s: slot free from cycle %s + %0d", name, reference, first);
     if (stated_offset != 0 && first != stated_offset) begin
-      fail($sformatf("%s: slot free from cycle E + %0d, E + %0d stated", name, first, stated_offset));
+      fail($sformatf("%s: slot free from cycle %s + %0d, %0d stated", name, reference, first, stated_offset));
     end
   endtask
 
