@@ -26,8 +26,13 @@ set_dont_use {
 
 # Register rules
 # Registers keep their names and values, so that the RTL check and equivalence pair them.
+# A register with more than 20 readers gets copies, each near its share of the
+# readers, so that none drives more than the specification's 24 loads after
+# placement. Copies of registers without a reset may power up unlike their source,
+# which -unreset allows; they agree once written.
 set_design_rules -same_polarity
-set_register_policy keep
+set_register_policy -unreset keep
+set_register_copies -max_fanout 20
 set_keep_registers
 
 # Design
@@ -41,3 +46,6 @@ report_cell_usage
 report_checks -path_count 10 -format end
 report_checks -path_count 3
 write_netlist $::env(NETLIST)
+
+# Hints for equivalence, with the netlist before the register copies
+write_hints [file dirname $::env(NETLIST)]/hints

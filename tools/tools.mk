@@ -10,22 +10,20 @@ SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
 # Layout: one session a stage, the stage's script as its argument.
 LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 
-# Equivalence of the last layout netlist against the RTL.
-# The reference is the RTL with scan_out taken off, since scan stitching rewires it.
-# The netlist copy loses the same ports. scan_en is held low, so scan flops act as
-# plain ones, and the two clocks are compared without glitch or crossing rules.
+# Equivalence of the last layout netlist against the RTL, in two proofs.
+# First the RTL against the synthesized netlist without its register copies
+# (single.v of the hints), then the layout netlist against that one, with the
+# copies matched to their sources. The reference is the RTL with scan_out taken
+# off, since scan stitching rewires it, and every netlist copy loses the same
+# port. scan_en and test_mode are held low, so scan flops act as plain ones, and
+# the two clocks are compared without glitch or crossing rules.
 # The second argument names the folder, by default equivalence/ in the flow's.
 EQUIVALENCE_DIR = $(or $(2),$(FLOW_DIR)/equivalence)
-define equivalence
-	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	$(SYNTHESIS_TOOL) ref --top $(DESIGN) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
-	    --remove-port scan_out -o $(EQUIVALENCE_DIR)/in/reference.v \
-	    --findings $(EQUIVALENCE_DIR)/findings.txt $(RTL_FILES) \
-	    > $(EQUIVALENCE_DIR)/reference.log 2>&1
-	python3 scripts/drop_ports.py $(1) $(DESIGN) scan_out > $(EQUIVALENCE_DIR)/in/netlist.v
+EQUIVALENCE_HINTS = $(FLOW_DIR)/synth/hints
+define equivalence_job
 	{ echo "input_paths:"; \
-	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
-	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "  - $(2)"; \
+	  echo "  - $(3)"; \
 	  echo "verilog_design1_top: '$(DESIGN)'"; \
 	  echo "verilog_design2_top: '$(DESIGN)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIB_FILES)))]"; \
@@ -34,15 +32,28 @@ define equivalence
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk_core, clk_cfg]"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['$(4)']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "report_json: report.json"; \
-	} > $(EQUIVALENCE_DIR)/job.yaml
-	cp -r $(FLOW_DIR)/synth/stages $(EQUIVALENCE_DIR)/in/stages
-	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
-	    status=$$?; tail -5 equivalence.log; exit $$status
+	} > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
+	    status=$$?; tail -2 equivalence.log; exit $$status
+endef
+define equivalence
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/rtl/in $(EQUIVALENCE_DIR)/copies/in
+	$(SYNTHESIS_TOOL) ref --top $(DESIGN) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
+	    --remove-port scan_out -o $(EQUIVALENCE_DIR)/rtl/in/reference.v \
+	    --findings $(EQUIVALENCE_DIR)/findings.txt $(RTL_FILES) \
+	    > $(EQUIVALENCE_DIR)/reference.log 2>&1
+	python3 scripts/drop_ports.py $(EQUIVALENCE_HINTS)/copies/single.v $(DESIGN) scan_out > $(EQUIVALENCE_DIR)/rtl/in/netlist.v
+	cp -r $(EQUIVALENCE_HINTS) $(EQUIVALENCE_DIR)/rtl/in/stages
+	$(call equivalence_job,$(EQUIVALENCE_DIR)/rtl,['in/reference.v'$(comma) 'in/reference.v.boxes'],['in/netlist.v'$(comma) 'in/reference.v.boxes'],in/stages)
+	python3 scripts/drop_ports.py $(1) $(DESIGN) scan_out > $(EQUIVALENCE_DIR)/copies/in/netlist.v
+	cp $(EQUIVALENCE_DIR)/rtl/in/netlist.v $(EQUIVALENCE_DIR)/copies/in/single.v
+	cp -r $(EQUIVALENCE_HINTS)/copies/alike $(EQUIVALENCE_DIR)/copies/in/alike
+	$(call equivalence_job,$(EQUIVALENCE_DIR)/copies,in/netlist.v,in/single.v,in/alike)
 endef
 
 comma := ,
