@@ -244,3 +244,12 @@ scan-flush-fails:
 	    > $(CHECKS_DIR)/scan_flush_bad.log 2>&1
 	grep "chain [57] length 3 .* FAIL" $(CHECKS_DIR)/scan_flush_bad/run.log
 	test $$(grep -c "length 3 .* FAIL" $(CHECKS_DIR)/scan_flush_bad/run.log) -eq 2
+
+# Reference model: its own tests, and the test cases and IDFT table it writes
+.PHONY: cases model-test
+cases:
+	python3 model/tables.py
+	python3 model/gen_cases.py
+
+model-test:
+	cd model && python3 -m unittest

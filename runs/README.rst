@@ -26,3 +26,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - n/a
      - n/a
      - 11,535
+   * - `002 <002-first-routed.rst>`_
+     - b03244a
+     - GDS
+     - +14 (flow)
+     - 0
+     - +8 (flow)
+     - 2,189 congested gcells at global route
+     - 0
+     - not recorded
