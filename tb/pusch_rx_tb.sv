@@ -1278,7 +1278,8 @@ module pusch_rx_tb;
     expect_reset_state("after reset");
 
     // Addresses not listed read zero and ignore writes
-    unlisted = '{16'h0018, 16'h001c, 16'h0040, 16'h00fc, 16'h0114, 16'h0118, 16'h0180, 16'h0200, 16'h1000, 16'hfffc};
+    unlisted = '{16'h0018, 16'h001c, 16'h0040, 16'h00fc, 16'h0114, 16'h0118, 16'h0180, 16'h0200, 16'h1000, 16'hfffc,
+                16'h0001, 16'h0006, 16'h000b, 16'h0400, 16'h0800, 16'h2004, 16'h4008, 16'h8000, 16'h2104, 16'h4128};
     foreach (unlisted[i]) begin
       reg_write(unlisted[i], 32'hffff_ffff);
       expect_reg(unlisted[i], 0, 32'hffff_ffff, "address not listed");
