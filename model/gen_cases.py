@@ -161,9 +161,12 @@ class Case:
         self.subframes = 0
         self.stream_errors = 0
 
-    def start(self, fresh, history=()):
-        """Load image and ARM; history gives the hops of earlier complete subframes."""
+    def start(self, fresh, history=(), header=None):
+        """Load image and ARM; history gives the hops of earlier complete subframes,
+        header the image's progress where no history is given."""
         image = random_image(self.rng, self.scenario)
+        if header is not None:
+            image[0] = header
         if history:
             earlier = model.Slot(self.slot_number, self.config, image)
             earlier.arm(True)
@@ -300,6 +303,14 @@ def broken_continue_case():
 def saturate_case():
     case = Case("saturate", 113, 2, config(2, (1, 3), 1, 0, 1), 24000, 0.3)
     case.start(fresh=True)
+    case.clean(1)
+    return case
+
+
+def many_case():
+    """R of 40, so a numerator shift of 6, from a header at 39 repetitions with all fresh bits set."""
+    case = Case("reps_many", 117, 0, config(2, (1, 3), 0, 2, 40), 9000, 0.3)
+    case.start(fresh=False, header=model.pack_header(39, 1, (1, 1)))
     case.clean(1)
     return case
 
@@ -475,6 +486,7 @@ def all_cases():
         broken_case(),
         broken_continue_case(),
         saturate_case(),
+        many_case(),
         workload_case("workload0", 111, 0, 1, 3, 0),
         workload_case("workload1", 112, 1, 0, 0, 1),
         drain_fine_case(),

@@ -767,6 +767,9 @@ module pusch_rx_tb;
     case_check(3, "hop_fresh", 400, latency);
     case_check(0, "continue", 400, latency);
     case_check(1, "saturate", 400, latency);
+
+    // A repetition count of 40, continued from a header at 39
+    run_case(3, "reps_many", latency);
     expect_errors(0, "hopping");
     expect_reg(A_STREAM_ERRORS, 0, 32'hffff, "hopping");
     expect_reg(A_DROPPED, 0, 32'hffff, "hopping");
