@@ -364,3 +364,51 @@ the scan chains and are proved by equivalence.
 Scan uses 16 chains balanced to within one flop, stitched by location after
 the first global placement. The reset synchronizers are the only non-scan
 flops. A chain that changes clock domain gets a lockup latch.
+
+Floorplan
+---------
+
+The outline is 5:1 with the long edges north and south, at 54% utilization
+(standard cells, taps and SRAMs over the core). The floorplan script sizes the
+core from the synthesized netlist: the cell area after the scan swap, grown by
+3.5% for placement buffers and repair (the growth measured on the first full
+netlist), plus the taps and the eight SRAMs of 1,404 um2 each, divided by 0.54.
+For the netlist of run 002 this gave a core of 486.54 x 95.58 um in a die of
+488.7 x 97.74 um, and a placed utilization of 54.5%.
+
+The SRAMs stand upright in one row, centred in the core's height, with slots 0
+and 1 at the west end (mirrored, pins facing east) and slots 2 and 3 at the east
+end (pins facing west). On their sides, as first planned, their 24 nm M4 pins
+cannot be entered: each needs an M4 wire in M4's own direction. Each SRAM has a
+channel of 18 um of rows in front of its pins (14 um is the least that takes
+taps), and the register port gets one more channel at the west edge. The rows
+above and below the SRAMs, 12 and 15 rows after the halos, join the ends with
+the middle.
+
+The centre column, between the channels in front of slot 1's and slot 2's
+SRAMs, takes the drain, IDFT and demapper under the LLR pins, and a partial
+placement blockage holds its density to 65% so that its routes fit. Nothing
+else is fenced. The placer puts the wrapper registers of the SRAMs near the
+column, where their clients are, so the long wire lies in each SRAM's own hop
+(SRAM to output register 317 ps of slack, register to SRAM 495 ps, in run 002).
+
+Pins follow the data flow: the element stream on the south edge, the LLR port
+in the middle of the north edge with the context load and store ports on either
+side of it, and the register port, clocks, resets and test ports on the west
+edge.
+
+Signals route on M2 to M7. The grid has M1 and M2 rails, M5 straps every
+2.16 um and M6 straps every 4.32 um, and a mesh of 1.6 um straps every 10.8 um
+on M8 and M9, whose M9 straps are the block's supply pins. Over each SRAM, M5
+straps every 2.304 um cross its M4 supply stripes.
+
+Clocking
+--------
+
+``clk_core`` enters on the west edge and is distributed by a buffered tree of
+BUFx12f and BUFx16f cells, built for 30 ps of skew, with its wires estimated on
+M5 and routed on M5 to M7. The SRAM clock pins are sinks of the same tree as
+the registers beside them, and never hang below a clock gate. ``clk_cfg`` has a
+tree of its own at the west end, where the register port's clk_cfg side sits.
+In run 002 the tree reached 19,786 sinks with 376 to 393 ps of latency, and
+the SRAM clock pins between 396 and 420 ps.
