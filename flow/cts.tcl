@@ -12,6 +12,48 @@ set_wire_rc -clock -layer $clock_wire_layer
 # the wrapper registers beside them (within 11 ps).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_skew
+
+# clk_cfg latency
+# In scan shift and capture the tester drives both clocks in phase, so every path
+# between the domains has to hold against the difference of the two trees. The
+# small clk_cfg tree at the west end would come about 200 ps ahead of clk_core's,
+# so buffers in series ahead of its root bring it to clk_core's mean latency.
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+proc mean_latency {port} {
+    set sum 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set pin [get_pins -quiet "[$inst getName]/CLK"]
+        if {$pin eq "" || [get_name [get_property $pin clocks]] ne $port} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+estimate_parasitics -placement
+set core_latency [mean_latency clk_core]
+set port_net [[$block findBTerm clk_cfg] getNet]
+set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+for {set stage 0} {$stage < 16} {incr stage} {
+    set cfg_latency [mean_latency clk_cfg]
+    puts [format "cts: clk_core %.1f ps, clk_cfg %.1f ps after %d delay buffers" $core_latency $cfg_latency $stage]
+    if {$core_latency - $cfg_latency < $clock_latency_step} break
+    set root [lindex [$port_net getITerms] 0]
+    set buffer [odb::dbInst_create $block $buffer_master clk_cfg_delay_$stage]
+    set net [odb::dbNet_create $block clk_cfg_delay_$stage]
+    $net setSigType CLOCK
+    foreach load [$port_net getITerms] {
+        $load disconnect
+        $load connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[[$root getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+}
 connect_supplies
 detailed_placement
 

@@ -64,6 +64,7 @@ set clock_wire_layer  M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_skew        30
+set clock_latency_step 20
 set hold_margin       10
 
 # Routing
