@@ -108,6 +108,10 @@ if {$mode eq "shift"} {
     # behind them, which take it at one of the following edges. Two core periods
     # bound both, as for the crossings.
     set_max_delay -ignore_clock_latency [expr {2.0 * $core_period}] -from $resets
+    # Assertion also drops the register port's acknowledge at once, through the
+    # clk_cfg synchronizer's clear arc. Its neighbour samples it on clk_cfg behind
+    # the port's 1.8 ns, so that path is bounded by a clk_cfg period instead.
+    set_max_delay -ignore_clock_latency $cfg_period -from $resets -to $cfg_outputs
     # Release is synchronized, so a hold check from the pin means nothing.
     set_false_path -hold -from $resets
 }
