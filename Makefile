@@ -132,7 +132,7 @@ ci:
 	echo "ci: PASS"
 
 signoff-quick:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/so-ci
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/so-ci
 
 # Equivalence of the placed netlist against the RTL, and of the netlists after the
 # clock tree, whose SRAM clock pins and gated branches it rewires, and the final one

@@ -269,7 +269,8 @@ cycle that the slot is not busy, which is the cycle given below.
 Transition          First cycle not busy
 ==================  ==========================================================================
 ACTIVE to IDLE      the cycle after the last numerator or estimate write of the final subframe
-                    is in the memory, 7 cycles after its last element beat is taken
+                    is in the memory: 22 cycles after its last element beat is taken when
+                    the allocation ends at subcarrier 71, else 7 cycles after it
 DRAINING to IDLE    the cycle after the last LLR beat is on the port, E + 3 + 11 x M + 181
 LOAD                the cycle after the write of beat 414 is in the memory, E + 419 when the
                     neighbour sends without gaps
