@@ -1,10 +1,14 @@
 include = "signoff/pusch_rx.limits.toml"
 design = "design.json"
 
+# The flow's folder; a trial layout elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/pusch_rx.v"
-def = "build/flow/final/pusch_rx.def"
-gds = "build/flow/final/pusch_rx.gds"
+synth = "$flow/synth/pusch_rx.v"
+def = "$flow/final/pusch_rx.def"
+gds = "$flow/final/pusch_rx.gds"
 
 [[mode]]
 name = "func"
