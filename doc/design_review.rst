@@ -154,9 +154,11 @@ against the requirements and the plan alone, on the layout that it gave.
        every estimate access. Timing cannot see it, and equivalence ran only
        before the tree.
      - serious
-     - SRAM clock pins hang only on leaves of the ungated tree, and
-       equivalence also runs on the netlist after the clock tree.
-     - clock tree stage; equivalence of the clock tree netlist
+     - SRAM clock pins stay sinks of clk_core's own tree, which the tool
+       balances with the wrapper registers, and equivalence also runs on the
+       netlists after the clock tree and after routing.
+     - clock tree stage; ``make equivalence-cts`` and ``make
+       equivalence-final``, which proved the fault and then the fix
    * - 14
      - Nothing ties a unit to a region. The wrapper registers of slots 0 and
        1 were placed in the centre column, 240 um from their SRAM pins, and

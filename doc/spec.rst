@@ -373,8 +373,9 @@ The outline is 5:1 with the long edges north and south, at 54% utilization
 core from the synthesized netlist: the cell area after the scan swap, grown by
 3.5% for placement buffers and repair (the growth measured on the first full
 netlist), plus the taps and the eight SRAMs of 1,404 um2 each, divided by 0.54.
-For the netlist of run 002 this gave a core of 486.54 x 95.58 um in a die of
-488.7 x 97.74 um, and a placed utilization of 54.5%.
+For the netlist with register copies (78,705 cells) this gives a core of
+493.29 x 96.93 um in a die of 495.45 x 99.09 um, and a placed utilization of
+54.2 to 54.4% over several rebuilds.
 
 The SRAMs stand upright in one row, centred in the core's height, with slots 0
 and 1 at the west end (mirrored, pins facing east) and slots 2 and 3 at the east
@@ -386,9 +387,11 @@ above and below the SRAMs, 12 and 15 rows after the halos, join the ends with
 the middle.
 
 The centre column, between the channels in front of slot 1's and slot 2's
-SRAMs, takes the drain, IDFT and demapper under the LLR pins, and a partial
-placement blockage holds its density to 65% so that its routes fit. Nothing
-else is fenced. The placer puts the wrapper registers of the SRAMs near the
+SRAMs, takes the drain, IDFT and demapper under the LLR pins. A partial
+placement blockage caps its density at 65% during global placement so that its
+routes fit; it is removed before legalization, because the legalizer counts
+the taps under it as faults, and the floorplan check measures the column's
+placed density instead (38.7%). Nothing else is fenced. The placer puts the wrapper registers of the SRAMs near the
 column, where their clients are, so the long wire lies in each SRAM's own hop
 (SRAM to output register 317 ps of slack, register to SRAM 495 ps, in run 002).
 
@@ -410,5 +413,10 @@ BUFx12f and BUFx16f cells, built for 30 ps of skew, with its wires estimated on
 M5 and routed on M5 to M7. The SRAM clock pins are sinks of the same tree as
 the registers beside them, and never hang below a clock gate. ``clk_cfg`` has a
 tree of its own at the west end, where the register port's clk_cfg side sits.
-In run 002 the tree reached 19,786 sinks with 376 to 393 ps of latency, and
-the SRAM clock pins between 396 and 420 ps.
+The tree is the tool's own, built from the west pin; a designed trunk was not
+built, since the tool's tree already holds 19 ps of skew over the 490 um length
+and a trunk would add latency and lose the balance of the gated branches. The
+SRAM clock pins land within -11 to +5 ps of their wrapper registers. The
+clk_cfg tree is delayed by 13 buffers ahead of its root to clk_core's latency
+(452 against 458 ps), because the two clocks are timed together in shift mode
+and hold on the paths between them failed by up to 116 ps without it.
