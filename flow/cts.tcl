@@ -42,7 +42,7 @@ for {set stage 0} {$stage < 16} {incr stage} {
     if {$core_latency - $cfg_latency < $clock_latency_step} break
     set root [lindex [$port_net getITerms] 0]
     set buffer [odb::dbInst_create $block $buffer_master clk_cfg_delay_$stage]
-    set net [odb::dbNet_create $block clk_cfg_delay_$stage]
+    set net [odb::dbNet_create $block clk_cfg_delayed_$stage]
     $net setSigType CLOCK
     foreach load [$port_net getITerms] {
         $load disconnect
