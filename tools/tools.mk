@@ -69,6 +69,11 @@ define run_layout
 	! grep -E "^\[WARNING STA-[0-9]+\] .* not found" $(or $(2),$(@D))/$(1).log
 endef
 
+# A layout session of script $(1), logged to $(2), with its settings in the
+# environment ahead of the call; searched for a constraint that names nothing.
+layout_session = $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }; \
+    ! grep -E "^\[WARNING STA-[0-9]+\] .* not found" $(2)
+
 # Simulation of file list $(1) with top $(2) and seed $(3), in four states from X.
 # A module named as $(4) runs in two states instead, every instance of it started
 # as $(5) gives: 0, 1 or random:SEED.
