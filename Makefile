@@ -253,3 +253,37 @@ cases:
 
 model-test:
 	cd model && python3 -m unittest
+
+# Hand-off views of the final layout, checked against the netlist and each other.
+# Each timing view is written in a session with only its own corner loaded, so
+# that the fast view carries fast delays.
+VIEWS_DIR    := build/views
+VIEW_CORNERS := SS FF
+VIEW_LIBS_SS := $(LIB_FILES)
+VIEW_LIBS_FF := $(FAST_LIB_FILES)
+VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .func.sdc .shift.sdc \
+                    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+.PHONY: views
+
+views: $(VIEW_FILES)
+	python3 flow/check_views.py $(VIEWS_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) \
+	    $(foreach corner,$(VIEW_CORNERS),--lib $(corner)="$(VIEW_LIBS_$(corner))")
+
+# One session of flow/views.tcl: the view's name, then the libraries it reads
+define write_view
+	mkdir -p $(VIEWS_DIR)/logs
+	VIEW=$(1) VIEW_LIB_FILES="$(2)" VIEWS_DIR=$(VIEWS_DIR) \
+	    $(call layout_session,flow/views.tcl,$(VIEWS_DIR)/logs/$(1).log)
+endef
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(GDS)
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(FINAL) flow/views.tcl
+	$(call write_view,abstract,$(LIB_FILES))
+
+$(VIEWS_DIR)/$(DESIGN).%.sdc: $(FINAL) flow/views.tcl $(SDC)
+	$(call write_view,$*,$(LIB_FILES))
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL) flow/views.tcl $(SDC)
+	$(call write_view,$*,$(VIEW_LIBS_$*))
