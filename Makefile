@@ -263,7 +263,7 @@ VIEW_LIBS_SS := $(LIB_FILES)
 VIEW_LIBS_FF := $(FAST_LIB_FILES)
 VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .func.sdc .shift.sdc \
                     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-.PHONY: views
+.PHONY: views signoff signoff-run
 
 views: $(VIEW_FILES)
 	python3 flow/check_views.py $(VIEWS_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) \
@@ -287,3 +287,14 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(FINAL) flow/views.tcl $(SDC)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL) flow/views.tcl $(SDC)
 	$(call write_view,$*,$(VIEW_LIBS_$*))
+
+# Sign-off from clean stage folders: every stage to GDS, then the views, the whole
+# sign-off run and the project checks. All three run, and any of them fails it.
+FLOW_STAGES := synth floorplan power scan place cts shift route detail final
+signoff:
+	rm -rf $(addprefix $(FLOW_DIR)/,$(FLOW_STAGES)) $(VIEWS_DIR)
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory --keep-going views signoff-run project-checks
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D flow=$(FLOW_DIR)
