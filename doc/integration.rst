@@ -8,12 +8,68 @@ the macro needs from its surroundings.
 Views
 -----
 
-The macro is delivered as GDS, a LEF abstract, Liberty timing views at the slow
-(SS, 0.63 V, 100 C) and fast (FF) corners, the gate-level netlist, SPEF and the
-SDC of each mode. The Liberty views are written from an SDC without the driving
-cells of the block's own budgets, one corner a session, so that the fast view
-carries fast delays only. The SRAMs inside have a typical-only Liberty, so
-every SRAM figure in the views is an estimate.
+Every view is written from the final layout into ``build/views/`` by ``make
+views``, which then checks them. ``make signoff`` builds the layout from clean
+stage folders, then the views, and runs the whole sign-off and the project
+checks on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``pusch_rx.gds``
+     - The GDS of ``make gds``. The SRAMs stay empty cells, since the kit
+       ships no layout for them.
+   * - Abstract
+     - ``pusch_rx.lef``
+     - Signal pins on M4 and M5, VDD and VSS as the M9 straps. M1 to M7 are
+       blocked over the whole outline, M8 and M9 only where the supply mesh
+       lies.
+   * - Timing
+     - ``pusch_rx_SS.lib``, ``pusch_rx_FF.lib``
+     - Functional mode at SS (0.63 V, 100 C) and FF, in ps and fF.
+   * - Netlist
+     - ``pusch_rx.v``
+     - The final netlist without fill, decap and tap cells.
+   * - Parasitics
+     - ``pusch_rx_SS.spef``, ``pusch_rx_FF.spef``
+     - Extracted with the platform's ``rcx_patterns.rules``. These hold one
+       set of values, so both files are alike.
+   * - Constraints
+     - ``pusch_rx.func.sdc``, ``pusch_rx.shift.sdc``
+     - The constraints of each mode written out flat, with the port budgets
+       taken against this layout's clock tree.
+
+Each Liberty view is written in a session with only its own corner loaded,
+because with both loaded the fast view takes the slow clock-to-output. The
+session reads the functional constraints without ``set_driving_cell``, so that
+the top's own drivers are not counted twice. The models carry the clock tree's
+delay as a clock tree path, so a top times them with propagated clocks, and
+they hold no derate, since the top applies its own. Exceptions that name an
+end point, such as the bound from the resets to the register port's outputs,
+are left out of the models and must be stated again at the top. The SRAMs
+inside have a typical-only Liberty, so every SRAM figure in the views is an
+estimate.
+
+The checks of ``make views`` are these:
+
+- The LEF has a pin for every port of the netlist and no other, each with a
+  shape, and VDD and VSS as supply pins.
+- OpenSTA and Yosys read each Liberty view, whose pins are the netlist's
+  ports. In OpenSTA a wrapper around the model is timed from ``clk_core`` to
+  every LLR output, and each arrival must lie within 1% (or 2 ps) of the
+  layout's own at that corner. The fast arrivals must stay under 0.8 of the
+  slow ones.
+- OpenSTA times the netlist with each corner's SPEF under each mode's SDC, in
+  a fresh session. Every net with a load must carry parasitics, and every
+  name in the SPEF and the SDC must be found in the netlist.
+
+As an example, on the layout that the views were first built from, the clock
+to ``llr_valid`` reads 453.6 to 544.9 ps at SS and 276.8 to 331.7 ps at FF in
+the models, against 453.6 to 544.7 ps and 276.8 to 331.2 ps in the layout.
 
 Placement and pins
 ------------------
