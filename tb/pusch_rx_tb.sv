@@ -52,8 +52,9 @@ module pusch_rx_tb;
   // the drain's first read comes three cycles after the DRAIN executes
   localparam int FIRST_READ = 3;
   localparam int LATENCY_BOUND = 200;
-  // an ACTIVE slot whose allocation ends early is free 7 cycles after its last beat
+  // an ACTIVE slot is free 7 cycles after its last beat, or 22 when its allocation ends at subcarrier 71
   localparam int ACTIVE_FREE = 7;
+  localparam int ACTIVE_FREE_EDGE = 22;
 
   typedef logic [127:0] image_t [0:IMAGE_BEATS-1];
 
@@ -1486,6 +1487,7 @@ module pusch_rx_tb;
   localparam int PROBE_WRITE = 3;
 
   image_t scenario_picture;
+  int active_free = ACTIVE_FREE;
   longint poll_busy = 0;
   longint poll_free = 0;
 
@@ -1542,7 +1544,7 @@ module pusch_rx_tb;
           step(1);
         end
         origin = u_elem.last_taken_cycle + 2 * (SUBFRAME_BEATS - 900);
-        stated = origin + ACTIVE_FREE;
+        stated = origin + active_free;
       end
       S_DRAIN: begin
         u_llr.compare = 0;
@@ -1775,6 +1777,14 @@ module pusch_rx_tb;
         end
       end
     end
+
+    // The last beat of a subframe whose allocation ends at subcarrier 71 is used
+    // by the combiner, which keeps the slot busy longer than the input path alone.
+    configure(1, config_word(1, 5, 0, 0, 0, 0), 4095, 0, 0);
+    load_image(1, scenario_picture, 0, "first cycles at subcarrier 71");
+    active_free = ACTIVE_FREE_EDGE;
+    first_cycle_test(S_ACTIVE, 1, "ACTIVE to IDLE at subcarrier 71", first);
+    active_free = ACTIVE_FREE;
   endtask
 
   // Start, dispatch and watchdog. Each test runs in a process of its own, which
