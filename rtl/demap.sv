@@ -10,18 +10,22 @@ module demap (
   output logic [23:0]        llr
 );
 
-  // configuration, one copy per lane
+  // configuration, one copy per lane and four more for each lane's shifter
   logic [3:0]  qam16;
   logic [15:0] threshold [2];
-  logic [3:0]  shift [8];
+  logic [3:0]  bias_shift [4];
+  logic [3:0]  scale_shift [4][5];
 
   always_ff @(posedge clk) begin
     if (start) begin
       qam16 <= {4{start_qam16}};
       threshold[0] <= start_threshold;
       threshold[1] <= start_threshold;
-      for (int c = 0; c < 8; c++) begin
-        shift[c] <= start_shift;
+      for (int lane = 0; lane < 4; lane++) begin
+        bias_shift[lane] <= start_shift;
+        for (int c = 0; c < 5; c++) begin
+          scale_shift[lane][c] <= start_shift;
+        end
       end
     end
   end
@@ -52,9 +56,14 @@ module demap (
     return 19'(value) + half;
   endfunction
 
-  function automatic logic [5:0] scale(input logic signed [18:0] value, input logic [3:0] s);
+  // each part of the shifted value takes its own copy of the shift
+  function automatic logic [5:0] scale(input logic signed [18:0] value, input logic [3:0] s [5]);
     logic signed [18:0] shifted;
-    shifted = value >>> s;
+    shifted[2:0] = 3'(value >>> s[0]);
+    shifted[5:3] = 3'((value >>> s[1]) >>> 3);
+    shifted[10:6] = 5'((value >>> s[2]) >>> 6);
+    shifted[14:11] = 4'((value >>> s[3]) >>> 11);
+    shifted[18:15] = 4'((value >>> s[4]) >>> 15);
     if (shifted > 19'sd31) begin
       return 6'h1f;
     end else if (shifted < -19'sd32) begin
@@ -83,8 +92,8 @@ module demap (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     always_ff @(posedge clk) begin
-      biased[lane] <= bias(metric[lane], shift[2*lane]);
-      llr[6*lane +: 6] <= scale(biased[lane], shift[2*lane+1]);
+      biased[lane] <= bias(metric[lane], bias_shift[lane]);
+      llr[6*lane +: 6] <= scale(biased[lane], scale_shift[lane]);
     end
   end
 

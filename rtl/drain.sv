@@ -26,8 +26,9 @@ module drain (
   // symbol's first read to its last LLR, and a delay line of 144 - 2M
   // entries brings every allocation size to 180. The delay line lives in the
   // first-stage rows of the IDFT that the allocation leaves idle.
-  localparam int SLOT_COPIES = 8;
+  localparam int SLOT_COPIES = 16;
   localparam int ELEMENT_DEPTH = 16;
+  localparam int ADVANCE_COPIES = 5;
 
   // run state and the datapath clock
   logic run;
@@ -155,7 +156,7 @@ module drain (
 
   always_comb begin
     for (int bit_index = 0; bit_index < 128; bit_index++) begin
-      selected[bit_index] = |(slot_hot[bit_index / 16] & {num_rdata[3][bit_index], num_rdata[2][bit_index],
+      selected[bit_index] = |(slot_hot[bit_index / 8] & {num_rdata[3][bit_index], num_rdata[2][bit_index],
                                                           num_rdata[1][bit_index], num_rdata[0][bit_index]});
     end
   end
@@ -208,6 +209,17 @@ module drain (
         num_lane[c] <= 4'b0001 << element_lane[3];
         den_lane[c] <= 4'b0001 << element_lane[4];
       end
+    end
+  end
+
+  // twiddle advance, one copy per IDFT row
+  logic [ADVANCE_COPIES-1:0] advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= '0;
+    end else begin
+      advance <= {ADVANCE_COPIES{element_valid[12]}};
     end
   end
 
@@ -279,7 +291,7 @@ module drain (
   logic signed [15:0] z_q;
   logic [23:0]        llr;
   logic [23:0]        llr_held;
-  logic               pair_phase;
+  logic [6:0]         pair_phase;
   logic [47:0]        pair_out;
 
   idft u_idft (
@@ -289,13 +301,13 @@ module drain (
     .scan_en     (scan_en),
     .start       (drain_start),
     .nprb        (drain_nprb),
-    .early_valid (element_valid[13]),
+    .early_valid (advance),
     .x_valid     (element_valid[15]),
     .x_i         (x_i),
     .x_q         (x_q),
     .z_i         (z_i),
     .z_q         (z_q),
-    .pair_shift  (run && pair_phase),
+    .pair_shift  (run && pair_phase[0]),
     .pair_in     ({llr, llr_held}),
     .pair_out    (pair_out)
   );
@@ -314,30 +326,32 @@ module drain (
 
   // Beats are paired in the delay line. The first beat of a drain leaves the
   // demapper M + 38 cycles after E, an even count, so a pair always starts
-  // where the phase counted from E is zero.
+  // where the phase counted from E is zero. The phase has one copy for the
+  // row clock gates, four for the held beat and two for the output select.
   logic [23:0] delayed;
 
   always_ff @(posedge clk) begin
     if (!rst_n || drain_start) begin
-      pair_phase <= drain_start;
+      pair_phase <= {7{drain_start}};
     end else begin
-      pair_phase <= !pair_phase;
+      pair_phase <= ~pair_phase;
     end
   end
 
   always_ff @(posedge run_clk) begin
-    if (!pair_phase) begin
-      llr_held <= llr;
+    for (int c = 0; c < 4; c++) begin
+      if (!pair_phase[c+1]) begin
+        llr_held[6*c +: 6] <= llr[6*c +: 6];
+      end
     end
   end
 
   always_comb begin
     if (delay_none) begin
       delayed = llr;
-    end else if (pair_phase) begin
-      delayed = pair_out[47:24];
     end else begin
-      delayed = pair_out[23:0];
+      delayed[11:0] = pair_phase[5] ? pair_out[35:24] : pair_out[11:0];
+      delayed[23:12] = pair_phase[6] ? pair_out[47:36] : pair_out[23:12];
     end
   end
 

@@ -6,7 +6,7 @@ module idft (
   input  logic               scan_en,
   input  logic               start,
   input  logic [2:0]         nprb,
-  input  logic               early_valid,
+  input  logic [4:0]         early_valid,
   input  logic               x_valid,
   input  logic [10:0][15:0]  x_i,
   input  logic [10:0][15:0]  x_q,
@@ -31,7 +31,7 @@ module idft (
   logic [3:0]         last_block;
   logic [ROWS-1:0]    row_used;
   logic [ROWS-1:1]    row_used_mac;
-  logic [ROWS-1:1]    tap_row [2];
+  logic [ROWS-1:1]    tap_row [4];
   logic [11:0]        shift_one;
   logic [5:0]         increment [1:ROWS-1];
 
@@ -45,8 +45,9 @@ module idft (
       end
       for (int r = 1; r < ROWS; r++) begin
         row_used_mac[r] <= 3'(r) < nprb;
-        tap_row[0][r] <= 3'(r) == nprb;
-        tap_row[1][r] <= 3'(r) == nprb;
+        for (int c = 0; c < 4; c++) begin
+          tap_row[c][r] <= 3'(r) == nprb;
+        end
       end
       for (int r = 1; r < ROWS; r++) begin
         case (nprb)
@@ -120,7 +121,7 @@ module idft (
     idft_twiddle u_twiddle (
       .clk       (run_clk),
       .clear     (start),
-      .advance   (early_valid),
+      .advance   (early_valid[r-1]),
       .increment (increment[r]),
       .w_cos     (w_cos[r]),
       .w_sin     (w_sin[r])
@@ -178,11 +179,10 @@ module idft (
   always_comb begin
     pair_out = '0;
     for (int r = 1; r < ROWS; r++) begin
-      if (tap_row[0][r]) begin
-        pair_out[23:0] = pair_out[23:0] | chain[r][23:0];
-      end
-      if (tap_row[1][r]) begin
-        pair_out[47:24] = pair_out[47:24] | chain[r][47:24];
+      for (int c = 0; c < 4; c++) begin
+        if (tap_row[c][r]) begin
+          pair_out[12*c +: 12] = pair_out[12*c +: 12] | chain[r][12*c +: 12];
+        end
       end
     end
   end
@@ -191,19 +191,26 @@ module idft (
   // stages hold the complement, as in the other rows.
   logic signed [15:0] x0_i;
   logic signed [15:0] x0_q;
-  logic [1:0]         x0_first;
+  logic [3:0]         x0_first;
   logic signed [18:0] ring0_i [12];
   logic signed [18:0] ring0_q [12];
+  logic signed [18:0] ring0_head_i;
+  logic signed [18:0] ring0_head_q;
 
   always_ff @(posedge run_clk) begin
     x0_i <= signed'(x_i[0]);
     x0_q <= signed'(x_q[0]);
-    x0_first <= {2{x_first}};
+    x0_first <= {4{x_first}};
   end
 
+  assign ring0_head_i[9:0] = x0_first[0] ? '0 : ~ring0_i[11][9:0];
+  assign ring0_head_i[18:10] = x0_first[1] ? '0 : ~ring0_i[11][18:10];
+  assign ring0_head_q[9:0] = x0_first[2] ? '0 : ~ring0_q[11][9:0];
+  assign ring0_head_q[18:10] = x0_first[3] ? '0 : ~ring0_q[11][18:10];
+
   always_ff @(posedge ring_clk) begin
-    ring0_i[0] <= (x0_first[0] ? 19'sd0 : ~ring0_i[11]) + 19'(x0_i);
-    ring0_q[0] <= (x0_first[1] ? 19'sd0 : ~ring0_q[11]) + 19'(x0_q);
+    ring0_i[0] <= ring0_head_i + 19'(x0_i);
+    ring0_q[0] <= ring0_head_q + 19'(x0_q);
     for (int k = 1; k < 12; k++) begin
       ring0_i[k] <= ~ring0_i[k-1];
       ring0_q[k] <= ~ring0_q[k-1];

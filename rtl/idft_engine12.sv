@@ -16,6 +16,7 @@ module idft_engine12 (
   // All twelve V are formed once per column, then each output needs only
   // the three constants 32767, 16384 and 28377 and stays an exact sum.
   localparam int COPIES = 12;
+  localparam int PARTS = 6;
 
   logic [31:0]        column [11];
   logic [31:0]        value [12];
@@ -24,20 +25,28 @@ module idft_engine12 (
   logic signed [17:0] v_i [3][4];
   logic signed [17:0] v_q [3][4];
 
-  logic               select_valid;
+  logic [3:0]         select_valid;
   logic [3:0]         count;
   logic [3:0]         quarter [COPIES];
-  logic [2:0]         third;
+  logic [2:0]         third [2];
   logic signed [17:0] pick_i [3];
   logic signed [17:0] pick_q [3];
 
-  logic [1:0]         combine_third [4];
-  logic signed [17:0] base_i;
-  logic signed [17:0] base_q;
-  logic signed [18:0] pair_sum_i;
-  logic signed [18:0] pair_sum_q;
+  logic [1:0]         combine_third [4][PARTS];
+  logic signed [17:0] base_i [2];
+  logic signed [17:0] base_q [2];
+  logic signed [18:0] pair_sum_i [2];
+  logic signed [18:0] pair_sum_q [2];
   logic signed [18:0] pair_diff_i;
   logic signed [18:0] pair_diff_q;
+  logic signed [35:0] sum_full_i;
+  logic signed [35:0] sum_full_q;
+  logic signed [35:0] sum_half_i;
+  logic signed [35:0] sum_half_q;
+  logic signed [35:0] diff_plus_i;
+  logic signed [35:0] diff_plus_q;
+  logic signed [35:0] diff_minus_i;
+  logic signed [35:0] diff_minus_q;
 
   logic signed [35:0] product_base_i;
   logic signed [35:0] product_base_q;
@@ -105,30 +114,41 @@ module idft_engine12 (
     v_q <= sum_q;
   end
 
-  // output counter: n2 as one-hot q and r
+  // output counter: n2 as one-hot q and r, with one running flag for the
+  // count and thirds and one for every four quarter copies
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_valid <= 1'b0;
+      select_valid <= '0;
       count <= 4'd0;
-      third <= 3'b001;
+      for (int t = 0; t < 2; t++) begin
+        third[t] <= 3'b001;
+      end
       for (int c = 0; c < COPIES; c++) begin
         quarter[c] <= 4'b0001;
       end
     end else if (load) begin
-      select_valid <= 1'b1;
+      select_valid <= '1;
       count <= 4'd0;
-      third <= 3'b001;
+      for (int t = 0; t < 2; t++) begin
+        third[t] <= 3'b001;
+      end
       for (int c = 0; c < COPIES; c++) begin
         quarter[c] <= 4'b0001;
       end
-    end else if (select_valid) begin
-      if (count == 4'd11) begin
-        select_valid <= 1'b0;
+    end else begin
+      if (select_valid[0]) begin
+        if (count == 4'd11) begin
+          select_valid <= '0;
+        end
+        count <= count + 4'd1;
+        for (int t = 0; t < 2; t++) begin
+          third[t] <= {third[t][1:0], third[t][2]};
+        end
       end
-      count <= count + 4'd1;
-      third <= {third[1:0], third[2]};
       for (int c = 0; c < COPIES; c++) begin
-        quarter[c] <= {quarter[c][2:0], quarter[c][3]};
+        if (select_valid[1 + c / 4]) begin
+          quarter[c] <= {quarter[c][2:0], quarter[c][3]};
+        end
       end
     end
   end
@@ -155,49 +175,66 @@ module idft_engine12 (
     end
   end
 
+  // Base and pair sums have one copy for each term of their constant
+  // products, and the third selects one copy for each six product bits.
   always_ff @(posedge data_clk) begin
-    base_i <= pick_i[0];
-    base_q <= pick_q[0];
-    pair_sum_i <= 19'(pick_i[1]) + 19'(pick_i[2]);
-    pair_sum_q <= 19'(pick_q[1]) + 19'(pick_q[2]);
+    base_i <= '{pick_i[0], pick_i[0]};
+    base_q <= '{pick_q[0], pick_q[0]};
+    pair_sum_i[0] <= 19'(pick_i[1]) + 19'(pick_i[2]);
+    pair_sum_i[1] <= 19'(pick_i[1]) + 19'(pick_i[2]);
+    pair_sum_q[0] <= 19'(pick_q[1]) + 19'(pick_q[2]);
+    pair_sum_q[1] <= 19'(pick_q[1]) + 19'(pick_q[2]);
     pair_diff_i <= 19'(pick_i[1]) - 19'(pick_i[2]);
     pair_diff_q <= 19'(pick_q[1]) - 19'(pick_q[2]);
     for (int c = 0; c < 4; c++) begin
-      combine_third[c] <= third[1:0];
+      for (int p = 0; p < PARTS; p++) begin
+        combine_third[c][p] <= third[c / 2][1:0];
+      end
     end
   end
 
   // constant products: r = 0 takes 32767 (V1 + V2), r = 1 and 2 take
   // -16384 (V1 + V2) and j 28377 (V1 - V2) with the sign of r
   always_ff @(posedge data_clk) begin
-    product_base_i <= 36'(base_i) * 36'sd32767;
-    product_base_q <= 36'(base_q) * 36'sd32767;
+    product_base_i <= (36'(base_i[0]) <<< 15) - 36'(base_i[1]);
+    product_base_q <= (36'(base_q[0]) <<< 15) - 36'(base_q[1]);
   end
 
+  assign sum_full_i = (36'(pair_sum_i[0]) <<< 15) - 36'(pair_sum_i[1]);
+  assign sum_full_q = (36'(pair_sum_q[0]) <<< 15) - 36'(pair_sum_q[1]);
+  assign sum_half_i = -(36'(pair_sum_i[1]) <<< 14);
+  assign sum_half_q = -(36'(pair_sum_q[1]) <<< 14);
+  assign diff_plus_i = 36'(pair_diff_q) * 36'sd28377;
+  assign diff_plus_q = 36'(pair_diff_i) * 36'sd28377;
+  assign diff_minus_i = 36'(pair_diff_q) * -36'sd28377;
+  assign diff_minus_q = 36'(pair_diff_i) * -36'sd28377;
+
   always_ff @(posedge data_clk) begin
-    if (combine_third[0][0]) begin
-      product_sum_i <= 36'(pair_sum_i) * 36'sd32767;
-    end else begin
-      product_sum_i <= 36'(pair_sum_i) * -36'sd16384;
-    end
-    if (combine_third[1][0]) begin
-      product_sum_q <= 36'(pair_sum_q) * 36'sd32767;
-    end else begin
-      product_sum_q <= 36'(pair_sum_q) * -36'sd16384;
-    end
-    if (combine_third[2][0]) begin
-      product_diff_i <= '0;
-    end else if (combine_third[2][1]) begin
-      product_diff_i <= 36'(pair_diff_q) * -36'sd28377;
-    end else begin
-      product_diff_i <= 36'(pair_diff_q) * 36'sd28377;
-    end
-    if (combine_third[3][0]) begin
-      product_diff_q <= '0;
-    end else if (combine_third[3][1]) begin
-      product_diff_q <= 36'(pair_diff_i) * 36'sd28377;
-    end else begin
-      product_diff_q <= 36'(pair_diff_i) * -36'sd28377;
+    for (int p = 0; p < PARTS; p++) begin
+      if (combine_third[0][p][0]) begin
+        product_sum_i[6*p +: 6] <= sum_full_i[6*p +: 6];
+      end else begin
+        product_sum_i[6*p +: 6] <= sum_half_i[6*p +: 6];
+      end
+      if (combine_third[1][p][0]) begin
+        product_sum_q[6*p +: 6] <= sum_full_q[6*p +: 6];
+      end else begin
+        product_sum_q[6*p +: 6] <= sum_half_q[6*p +: 6];
+      end
+      if (combine_third[2][p][0]) begin
+        product_diff_i[6*p +: 6] <= '0;
+      end else if (combine_third[2][p][1]) begin
+        product_diff_i[6*p +: 6] <= diff_minus_i[6*p +: 6];
+      end else begin
+        product_diff_i[6*p +: 6] <= diff_plus_i[6*p +: 6];
+      end
+      if (combine_third[3][p][0]) begin
+        product_diff_q[6*p +: 6] <= '0;
+      end else if (combine_third[3][p][1]) begin
+        product_diff_q[6*p +: 6] <= diff_plus_q[6*p +: 6];
+      end else begin
+        product_diff_q[6*p +: 6] <= diff_minus_q[6*p +: 6];
+      end
     end
   end
 

@@ -29,7 +29,7 @@ module idft_mac (
   logic signed [30:0] product_is;
   logic signed [30:0] product_qc;
   logic [3:0]         first_copy;
-  logic [2:0]         used_copy;
+  logic [3:0]         used_copy;
   logic signed [34:0] ring_i [DEPTH];
   logic signed [34:0] ring_q [DEPTH];
   logic [34:0]        head_i;
@@ -37,14 +37,24 @@ module idft_mac (
   logic signed [34:0] sum_i;
   logic signed [34:0] sum_q;
 
+  // The sign bit of X is taken apart as a subtraction of W x 2^15, so it
+  // drives one row of the multiplier instead of the sign extension of all.
+  function automatic logic signed [30:0] multiply(input logic [15:0] x, input logic [15:0] w);
+    logic signed [30:0] low_part;
+    logic signed [30:0] sign_part;
+    low_part = 31'(signed'({1'b0, x[14:0]}) * signed'(w));
+    sign_part = x[15] ? 31'(signed'(w)) <<< 15 : 31'sd0;
+    return low_part - sign_part;
+  endfunction
+
   // products
   always_ff @(posedge clk) begin
-    product_ic <= 31'(signed'(x_i[0]) * signed'(w_cos[0]));
-    product_qs <= 31'(signed'(x_q[0]) * signed'(w_sin[0]));
-    product_is <= 31'(signed'(x_i[1]) * signed'(w_sin[1]));
-    product_qc <= 31'(signed'(x_q[1]) * signed'(w_cos[1]));
+    product_ic <= multiply(x_i[0], w_cos[0]);
+    product_qs <= multiply(x_q[0], w_sin[0]);
+    product_is <= multiply(x_i[1], w_sin[1]);
+    product_qc <= multiply(x_q[1], w_cos[1]);
     first_copy <= {4{first}};
-    used_copy <= {3{used}};
+    used_copy <= {4{used}};
   end
 
   // the first block of a symbol clears its column
@@ -58,10 +68,11 @@ module idft_mac (
 
   // ring of partial sums
   always_ff @(posedge ring_clk) begin
-    ring_i[0][23:0] <= used_copy[0] ? sum_i[23:0] : chain_in[23:0];
-    ring_i[0][34:24] <= used_copy[1] ? sum_i[34:24] : chain_in[34:24];
+    ring_i[0][11:0] <= used_copy[0] ? sum_i[11:0] : chain_in[11:0];
+    ring_i[0][23:12] <= used_copy[1] ? sum_i[23:12] : chain_in[23:12];
+    ring_i[0][34:24] <= used_copy[2] ? sum_i[34:24] : chain_in[34:24];
     ring_q[0][34:13] <= sum_q[34:13];
-    ring_q[0][12:0] <= used_copy[2] ? sum_q[12:0] : chain_in[47:35];
+    ring_q[0][12:0] <= used_copy[3] ? sum_q[12:0] : chain_in[47:35];
     for (int k = 1; k < DEPTH; k++) begin
       ring_i[k] <= ~ring_i[k-1];
       ring_q[k] <= ~ring_q[k-1];

@@ -12,23 +12,29 @@ module idft_twiddle (
 
   // The angle is kept as quadrant and offset (0 to 179 half-degrees), with
   // 180 - offset beside it, so both table addresses come straight from
-  // registers, one for each table.
+  // registers, one for each table. Copy 0 of each offset steps the angle and
+  // copies 1 to 4 address four parts of the table.
   logic [1:0]        quadrant;
-  logic [7:0]        offset;
-  logic [7:0]        offset_back;
+  logic [7:0]        offset [5];
+  logic [7:0]        offset_back [5];
+  logic [7:0]        offset_next;
+  logic [7:0]        offset_back_next;
   logic [8:0]        offset_sum;
   logic              wrap;
   logic [15:0]       lookup_front;
   logic [15:0]       lookup_back;
   logic [15:0]       table_front;
   logic [15:0]       table_back;
-  logic [1:0]        table_quadrant;
+  logic [1:0]        cos_quadrant [2];
+  logic [1:0]        sin_quadrant [2];
   logic signed [15:0] front;
   logic signed [15:0] back;
 
   // angle step
-  assign offset_sum = {1'b0, offset} + {3'b000, increment};
+  assign offset_sum = {1'b0, offset[0]} + {3'b000, increment};
   assign wrap = offset_sum >= 9'd180;
+  assign offset_next = wrap ? offset[0] + {2'b00, increment} - 8'd180 : offset[0] + {2'b00, increment};
+  assign offset_back_next = wrap ? offset_back[0] - {2'b00, increment} + 8'd180 : offset_back[0] - {2'b00, increment};
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -39,28 +45,32 @@ module idft_twiddle (
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      offset <= 8'd0;
-      offset_back <= 8'd180;
-    end else if (advance) begin
-      if (wrap) begin
-        offset <= offset + {2'b00, increment} - 8'd180;
-        offset_back <= offset_back - {2'b00, increment} + 8'd180;
-      end else begin
-        offset <= offset + {2'b00, increment};
-        offset_back <= offset_back - {2'b00, increment};
+    for (int c = 0; c < 5; c++) begin
+      if (clear) begin
+        offset[c] <= 8'd0;
+        offset_back[c] <= 8'd180;
+      end else if (advance) begin
+        offset[c] <= offset_next;
+        offset_back[c] <= offset_back_next;
       end
     end
   end
 
-  // table lookup
-  assign lookup_front = cos_quarter(offset);
-  assign lookup_back = cos_quarter(offset_back);
+  // table lookup, each part from its own address copy
+  assign lookup_front[3:0] = 4'(cos_quarter(offset[1]));
+  assign lookup_front[5:4] = 2'(cos_quarter(offset[2]) >> 4);
+  assign lookup_front[7:6] = 2'(cos_quarter(offset[3]) >> 6);
+  assign lookup_front[15:8] = 8'(cos_quarter(offset[4]) >> 8);
+  assign lookup_back[3:0] = 4'(cos_quarter(offset_back[1]));
+  assign lookup_back[5:4] = 2'(cos_quarter(offset_back[2]) >> 4);
+  assign lookup_back[7:6] = 2'(cos_quarter(offset_back[3]) >> 6);
+  assign lookup_back[15:8] = 8'(cos_quarter(offset_back[4]) >> 8);
 
   always_ff @(posedge clk) begin
     table_front <= lookup_front;
     table_back <= lookup_back;
-    table_quadrant <= quadrant;
+    cos_quadrant <= '{quadrant, quadrant};
+    sin_quadrant <= '{quadrant, quadrant};
   end
 
   // quadrant signs, one copy of each factor per multiplier; table values
@@ -69,24 +79,20 @@ module idft_twiddle (
   assign back = signed'(table_back);
 
   always_ff @(posedge clk) begin
-    case (table_quadrant)
-      2'd0: begin
-        w_cos <= {2{front}};
-        w_sin <= {2{back}};
-      end
-      2'd1: begin
-        w_cos <= {2{-back}};
-        w_sin <= {2{front}};
-      end
-      2'd2: begin
-        w_cos <= {2{-front}};
-        w_sin <= {2{-back}};
-      end
-      default: begin
-        w_cos <= {2{back}};
-        w_sin <= {2{-front}};
-      end
-    endcase
+    for (int c = 0; c < 2; c++) begin
+      case (cos_quadrant[c])
+        2'd0: w_cos[c] <= front;
+        2'd1: w_cos[c] <= -back;
+        2'd2: w_cos[c] <= -front;
+        default: w_cos[c] <= back;
+      endcase
+      case (sin_quadrant[c])
+        2'd0: w_sin[c] <= back;
+        2'd1: w_sin[c] <= front;
+        2'd2: w_sin[c] <= -back;
+        default: w_sin[c] <= -front;
+      endcase
+    end
   end
 
 endmodule

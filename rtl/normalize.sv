@@ -24,12 +24,15 @@ module normalize #(
     return 33'(value) + half;
   endfunction
 
-  // the shift amount has one copy for the upper and one for the lower bits
-  function automatic logic signed [15:0] scale(input logic signed [32:0] value, input logic [4:0] shift_low,
-                                               input logic [4:0] shift_high);
+  // each part of the shifted value takes its own copy of the shift amount
+  function automatic logic signed [15:0] scale(input logic signed [32:0] value, input logic [4:0] shift [6]);
     logic signed [32:0] shifted;
-    shifted[16:0] = 17'(value >>> shift_low);
-    shifted[32:17] = 16'((value >>> shift_high) >>> 17);
+    shifted[4:0] = 5'(value >>> shift[0]);
+    shifted[8:5] = 4'((value >>> shift[1]) >>> 5);
+    shifted[12:9] = 4'((value >>> shift[2]) >>> 9);
+    shifted[16:13] = 4'((value >>> shift[3]) >>> 13);
+    shifted[24:17] = 8'((value >>> shift[4]) >>> 17);
+    shifted[32:25] = 8'((value >>> shift[5]) >>> 25);
     if (shifted > 33'sd32767) begin
       return 16'sh7fff;
     end else if (shifted < -33'sd32768) begin
@@ -38,38 +41,50 @@ module normalize #(
     return shifted[15:0];
   endfunction
 
+  // The numerator's sign bit is taken apart as a subtraction of r x 2^15, so
+  // it drives one row of the multiplier instead of the sign extension of all.
+  function automatic logic signed [31:0] multiply(input logic signed [15:0] numerator, input logic [15:0] reciprocal);
+    logic signed [31:0] low_part;
+    logic signed [31:0] sign_part;
+    low_part = 32'(signed'({1'b0, numerator[14:0]}) * signed'({1'b0, reciprocal}));
+    sign_part = numerator[15] ? signed'({1'b0, reciprocal, 15'd0}) : 32'sd0;
+    return low_part - sign_part;
+  endfunction
+
   // products
   logic signed [31:0] product_i;
   logic signed [31:0] product_q;
-  logic [4:0]         shift_1 [2];
+  logic [4:0]         shift_1 [4];
 
   always_ff @(posedge clk) begin
-    product_i <= 32'(num_i * signed'({1'b0, r}));
-    product_q <= 32'(num_q * signed'({1'b0, r}));
-    shift_1[0] <= shift_of(e);
-    shift_1[1] <= shift_of(e);
+    product_i <= multiply(num_i, r);
+    product_q <= multiply(num_q, r);
+    for (int c = 0; c < 4; c++) begin
+      shift_1[c] <= shift_of(e);
+    end
   end
 
   // rounding bias
   logic signed [32:0] biased_i;
   logic signed [32:0] biased_q;
-  logic [4:0]         shift_2 [4];
+  logic [4:0]         shift_2_i [6];
+  logic [4:0]         shift_2_q [6];
 
   always_ff @(posedge clk) begin
     biased_i <= bias(product_i, shift_1[0]);
     biased_q <= bias(product_q, shift_1[1]);
-    shift_2[0] <= shift_1[0];
-    shift_2[1] <= shift_1[0];
-    shift_2[2] <= shift_1[1];
-    shift_2[3] <= shift_1[1];
+    for (int c = 0; c < 6; c++) begin
+      shift_2_i[c] <= shift_1[2];
+      shift_2_q[c] <= shift_1[3];
+    end
   end
 
   // shift and saturation, one copy of X for each IDFT row
   logic [15:0] scaled_i;
   logic [15:0] scaled_q;
 
-  assign scaled_i = scale(biased_i, shift_2[0], shift_2[1]);
-  assign scaled_q = scale(biased_q, shift_2[2], shift_2[3]);
+  assign scaled_i = scale(biased_i, shift_2_i);
+  assign scaled_q = scale(biased_q, shift_2_q);
 
   always_ff @(posedge clk) begin
     x_i <= {COPIES{scaled_i}};
