@@ -247,9 +247,9 @@ module drain (
   end
 
   // denominator lane and reciprocal
-  logic [31:0] den_pick;
-  logic [15:0] reciprocal;
-  logic [4:0]  exponent;
+  logic [31:0]      den_pick;
+  logic [1:0][15:0] reciprocal;
+  logic [4:0]       exponent;
 
   always_comb begin
     den_pick = '0;

@@ -5,7 +5,7 @@ module normalize #(
   input  logic               clk,
   input  logic signed [15:0] num_i,
   input  logic signed [15:0] num_q,
-  input  logic [15:0]        r,
+  input  logic [1:0][15:0]   r,
   input  logic [4:0]         e,
   output logic [COPIES-1:0][15:0] x_i,
   output logic [COPIES-1:0][15:0] x_q
@@ -57,8 +57,8 @@ module normalize #(
   logic [4:0]         shift_1 [4];
 
   always_ff @(posedge clk) begin
-    product_i <= multiply(num_i, r);
-    product_q <= multiply(num_q, r);
+    product_i <= multiply(num_i, r[0]);
+    product_q <= multiply(num_q, r[1]);
     for (int c = 0; c < 4; c++) begin
       shift_1[c] <= shift_of(e);
     end

@@ -1,10 +1,10 @@
 // Reciprocal of denominator plus noise: exponent e and r = floor((2^31 - 1) / m)
 module recip (
-  input  logic        clk,
-  input  logic [31:0] den,
-  input  logic [31:0] noise,
-  output logic [15:0] r,
-  output logic [4:0]  e
+  input  logic             clk,
+  input  logic [31:0]      den,
+  input  logic [31:0]      noise,
+  output logic [1:0][15:0] r,
+  output logic [4:0]       e
 );
 
   // Seven stages: the saturating sum, the leading-one normalization to m in
@@ -157,8 +157,9 @@ module recip (
                          trial_1 >= {1'b0, divisor_6, 1'b0} ? 2'd2 :
                          trial_1 >= {2'b00, divisor_6} ? 2'd1 : 2'd0;
 
+  // one copy of r for each multiplier
   always_ff @(posedge clk) begin
-    r <= {quotient_6, quotient_last};
+    r <= {2{quotient_6, quotient_last}};
     e <= exponent_6;
   end
 
