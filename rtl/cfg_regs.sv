@@ -6,7 +6,9 @@
 // of the input path, the drain and the context port, and its state names the owner of
 // its memories. After ACTIVE a slot stays busy, still owned by the input path, until
 // that path has no access of the slot in flight.
-module cfg_regs (
+module cfg_regs #(
+  parameter int DRAIN_START_COPIES = 28
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rst_cfg_n,
@@ -36,8 +38,10 @@ module cfg_regs (
   input  logic             dropped,
 
   output logic             drain_start,
+  output logic [DRAIN_START_COPIES-1:0] drain_start_copy,
   output logic [1:0]       drain_slot,
   output logic [2:0]       drain_nprb,
+  output logic [2:0]       drain_nprb_copy,
   output logic             drain_qam16,
   output logic [31:0]      drain_noise,
   output logic [15:0]      drain_threshold,
@@ -120,7 +124,7 @@ module cfg_regs (
   // subframe in progress on the input path
   logic             open_q;
   logic [1:0]       open_slot_q;
-  logic             open_hop_q;
+  logic [1:0]       open_hop_copy;
 
   // global registers
   logic [2:0]       errors_q;
@@ -284,7 +288,8 @@ module cfg_regs (
   always_ff @(posedge clk) begin
     if (sf_open) begin
       open_slot_q <= sf_slot;
-      open_hop_q <= sf_hop;
+      // one copy for each pair of slots
+      open_hop_copy <= {2{sf_hop}};
     end
   end
 
@@ -336,7 +341,7 @@ module cfg_regs (
         if (completed[s]) begin
           done_q[s] <= done_q[s] + 12'd1;
           fresh_q[s][0] <= 1'b0;
-          if (open_hop_q) begin
+          if (open_hop_copy[s / 2]) begin
             fresh_q[s][2] <= 1'b0;
           end else begin
             fresh_q[s][1] <= 1'b0;
@@ -515,20 +520,26 @@ module cfg_regs (
   assign slot_owner = owner_q;
 
   // drain command
+  // drain_start is kept for the drain's run gate alone. The drain's datapath
+  // registers take drain_start_copy, one copy for each group of about 16 loads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_start <= 1'b0;
+      drain_start_copy <= '0;
     end else begin
       drain_start <= |drain_taken;
+      drain_start_copy <= {DRAIN_START_COPIES{|drain_taken}};
     end
   end
 
   // The drain takes its configuration with drain_start, so these registers load on
-  // every command and keep the refusal checks out of their enable.
+  // every command and keep the refusal checks out of their enable. The size has a
+  // second copy for the transform.
   always_ff @(posedge clk) begin
     if (command) begin
       drain_slot <= command_slot;
       drain_nprb <= nprb[command_slot];
+      drain_nprb_copy <= nprb[command_slot];
       drain_qam16 <= qam16[command_slot];
       drain_noise <= noise_q[command_slot];
       drain_threshold <= threshold_q[command_slot];

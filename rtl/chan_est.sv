@@ -234,6 +234,7 @@ module chan_est #(
   logic [1:0][1:0]                         dmrs_lane_copy;
   logic [2*LANE_GROUPS-1:0][LANE_BITS-1:0] lane_copy;
   logic [LANES-1:0][3:0][2:0]              k_copy;
+  logic [LANES-1:0][1:0][1:0][7:0]         k_hot_copy;
   logic [LANES-1:0][1:0]                   first_symbol_copy;
 
   always_ff @(posedge early_gclk) begin
@@ -243,6 +244,7 @@ module chan_est #(
 
   always_ff @(posedge dmrs_gclk_pipe) begin
     k_copy <= {(4 * LANES){late_k}};
+    k_hot_copy <= {(4 * LANES){8'd1 << late_k}};
     first_symbol_copy <= {(2 * LANES){late_first_symbol}};
   end
 
@@ -334,10 +336,32 @@ module chan_est #(
     logic signed [15:0] h0_shift_q;
     logic signed [15:0] ls_shift_i;
     logic signed [15:0] ls_shift_q;
-    assign h0_shift_i = h0_i8 >>> (k_copy[a][0] - 3'd1);
-    assign h0_shift_q = h0_q8 >>> (k_copy[a][1] - 3'd1);
-    assign ls_shift_i = ls_i >>> k_copy[a][2];
-    assign ls_shift_q = ls_q >>> k_copy[a][3];
+    // Each copy of k feeds one half of a shift. The LS shifts take k one-hot,
+    // so a select bit drives one gate per result bit.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [15:0] h0_shift_i_low;
+    logic signed [15:0] h0_shift_i_high;
+    logic signed [15:0] h0_shift_q_low;
+    logic signed [15:0] h0_shift_q_high;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign h0_shift_i_low = h0_i8 >>> (k_copy[a][0] - 3'd1);
+    assign h0_shift_i_high = h0_i8 >>> (k_copy[a][2] - 3'd1);
+    assign h0_shift_q_low = h0_q8 >>> (k_copy[a][1] - 3'd1);
+    assign h0_shift_q_high = h0_q8 >>> (k_copy[a][3] - 3'd1);
+    assign h0_shift_i = {h0_shift_i_high[15:8], h0_shift_i_low[7:0]};
+    assign h0_shift_q = {h0_shift_q_high[15:8], h0_shift_q_low[7:0]};
+
+    always_comb begin
+      ls_shift_i = '0;
+      ls_shift_q = '0;
+      for (int b = 0; b < 16; b++) begin
+        for (int n = 0; n < 8; n++) begin
+          ls_shift_i[b] = ls_shift_i[b] | (k_hot_copy[a][0][b / 8][n] & ls_i[(b + n > 15) ? 15 : b + n]);
+          ls_shift_q[b] = ls_shift_q[b] | (k_hot_copy[a][1][b / 8][n] & ls_q[(b + n > 15) ? 15 : b + n]);
+        end
+      end
+    end
 
     always_ff @(posedge dmrs_gclk_pipe) begin
       if (!first_symbol_copy[a][0]) begin

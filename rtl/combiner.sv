@@ -148,13 +148,20 @@ module combiner #(
   end
 
   // The lane and shift selects of stages 3 and 4 are copied, one copy for each
-  // half of a sum they steer.
+  // half of a sum they steer. The denominator shifts in two one-hot steps, by 4
+  // times the upper bits and then by the lower bits, with one copy of each select
+  // for each quarter of the result. A binary select would reach the whole width
+  // of its first shift step, and a single one-hot step loads every sum bit 16 times.
   logic [5:0][LANE_BITS-1:0] lane_copy;
-  logic [5:0][3:0]           nshift_copy;
+  logic [3:0][3:0]           nshift_copy;
+  logic [3:0][3:0]           nshift_coarse_copy;
+  logic [3:0][3:0]           nshift_fine_copy;
 
   always_ff @(posedge pipe_gclk) begin
     lane_copy <= {6{lane[1]}};
-    nshift_copy <= {6{nshift[2]}};
+    nshift_copy <= {4{nshift[2]}};
+    nshift_coarse_copy <= {4{4'd1 << nshift[2][3:2]}};
+    nshift_fine_copy <= {4{4'd1 << nshift[2][1:0]}};
   end
 
   // stage 3: sums over the lanes of the beat
@@ -182,22 +189,39 @@ module combiner #(
   logic signed [19:0] shifted_i;
   logic signed [19:0] shifted_q;
   logic [33:0]        shifted_d;
+  logic [33:0]        shifted_d_coarse;
+  logic [33:0]        shifted_d_next;
   // each copy of the shift feeds one half of the result
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [34:0] shifted_i_low;
   logic signed [34:0] shifted_i_high;
   logic signed [34:0] shifted_q_low;
   logic signed [34:0] shifted_q_high;
-  logic [33:0]        shifted_d_low;
-  logic [33:0]        shifted_d_high;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign shifted_i_low = total_i >>> (15 + 32'(nshift_copy[0]));
   assign shifted_i_high = total_i >>> (15 + 32'(nshift_copy[1]));
   assign shifted_q_low = total_q >>> (15 + 32'(nshift_copy[2]));
   assign shifted_q_high = total_q >>> (15 + 32'(nshift_copy[3]));
-  assign shifted_d_low = total_d >> nshift_copy[4];
-  assign shifted_d_high = total_d >> nshift_copy[5];
+
+  always_comb begin
+    shifted_d_coarse = '0;
+    shifted_d_next = '0;
+    for (int b = 0; b < 34; b++) begin
+      for (int n = 0; n < 4; n++) begin
+        if (b + 4 * n < 34) begin
+          shifted_d_coarse[b] = shifted_d_coarse[b] | (nshift_coarse_copy[b / 9][n] & total_d[b + 4 * n]);
+        end
+      end
+    end
+    for (int b = 0; b < 34; b++) begin
+      for (int n = 0; n < 4; n++) begin
+        if (b + n < 34) begin
+          shifted_d_next[b] = shifted_d_next[b] | (nshift_fine_copy[b / 9][n] & shifted_d_coarse[b + n]);
+        end
+      end
+    end
+  end
 
   always_ff @(posedge pipe_gclk) begin
     shifted_i <= {shifted_i_high[19:10], shifted_i_low[9:0]};
@@ -205,7 +229,7 @@ module combiner #(
   end
 
   always_ff @(posedge denominator_gclk) begin
-    shifted_d <= {shifted_d_high[33:17], shifted_d_low[16:0]};
+    shifted_d <= shifted_d_next;
   end
 
   // stage 5: round half up and saturate, into the lane of the group word

@@ -52,8 +52,9 @@ module ctx_port (
   // every cycle.
   localparam int FIFO_DEPTH = 5;
 
-  // The FIFO write select is copied, one copy for each group of 16 bits.
-  localparam int GROUPS = 8;
+  // The FIFO write select is copied, one copy for each group of 8 bits, about 16
+  // loads a copy.
+  localparam int GROUPS = 16;
   localparam int GROUP_WIDTH = 128 / GROUPS;
 
   // start of an operation

@@ -16,8 +16,9 @@ module skid_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  // The head's source select is copied, one copy for each group of 16 bits.
-  localparam int GROUP_WIDTH = 16;
+  // The head's source select is copied, one copy for each group of 5 bits. A bit
+  // of the head mux takes about three loads of its select, so a copy drives 15.
+  localparam int GROUP_WIDTH = 5;
   localparam int GROUPS = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
 
   logic              ready_q;

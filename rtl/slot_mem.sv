@@ -43,8 +43,9 @@ module slot_mem #(
   localparam logic [1:0] OWNER_DRAIN = 2'd2;
   localparam logic [1:0] OWNER_CONTEXT = 2'd3;
 
-  // A write data select drives one group of 16 bits, to keep each copy's load small.
-  localparam int GROUPS = 8;
+  // A write data select drives one group of 8 bits, about 16 loads, to keep each
+  // copy's load small.
+  localparam int GROUPS = 16;
   localparam int GROUP_WIDTH = 128 / GROUPS;
 
   // owner selects, one set per memory

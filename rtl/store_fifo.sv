@@ -15,8 +15,9 @@ module store_fifo #(
   output logic [WIDTH-1:0] rdata
 );
 
-  // The read pointer is copied, one copy for each group of 16 bits of the output.
-  localparam int GROUP_WIDTH = 16;
+  // The read pointer is copied, one copy for each group of 8 bits of the output,
+  // about 16 loads a copy.
+  localparam int GROUP_WIDTH = 8;
   localparam int GROUPS = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
