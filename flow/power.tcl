@@ -7,20 +7,23 @@ connect_supplies
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # Core grid
-# Rails on M1 and M2 follow the rows. M5 and M6 straps tie them to the M8 and M9 mesh,
-# whose M9 straps are the block's supply pins.
+# Rails on M1 and M2 follow the rows. M5, M6 and M7 straps tie them to the M8 and M9
+# mesh, whose M9 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains Core -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap] {
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
         -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east-west, so M6 reaches the mesh by stacks up to M9.
-add_pdn_connect -grid core -layers {M6 M9}
+# M6 and M8 both run east-west, and a stack from M6 straight to M9 is blocked
+# wherever it lands within 1 um of a wide M8 strap, as three in five did. M7 straps
+# under the M9 straps carry every M6 strap up to the mesh instead.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # SRAM grids

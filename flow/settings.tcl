@@ -51,9 +51,14 @@ set supply_pin_layer M9
 set rail_width       0.018
 set m5_strap         {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
 set m6_strap         {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
+# M7 straps are centred under the M9 straps.
+set m7_strap         {width 0.288 spacing 2.912 pitch 10.8 offset 2.0}
 set m8_strap         {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set m9_strap         {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set sram_strap       {width 0.12 spacing 0.264 pitch 2.304 offset 1.0}
+# The V6 bars keep the layout deck's 45 nm cut spacing, where the technology LEF
+# allows 34 nm.
+set v6_cut_pitch     {0.34 0.08}
 set v8_cut_pitch     0.114
 
 # Global placement
