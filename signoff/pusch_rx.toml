@@ -33,6 +33,12 @@ from = ["u_cfg_port.req_q", "u_cfg_regs.core_ack"]
 reason = "register port request and acknowledge levels, each through sync_2ff"
 
 [[crossing]]
+scheme = "other"
+from = ["u_cfg_port.wdata_held"]
+to = ["scan_out*"]
+reason = "a scan output shows the last flop of its chain, which the tester reads only in shift mode; one chain ends on the clk_cfg flops of the register port"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.we_held", "u_cfg_port.addr_held", "u_cfg_port.wdata_held", "u_cfg_regs.core_rdata"]
 reason = "held by the sending side from request to acknowledge, and read only once the synchronized level shows"
