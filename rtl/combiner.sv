@@ -148,18 +148,18 @@ module combiner #(
   end
 
   // The lane and shift selects of stages 3 and 4 are copied, one copy for each
-  // half of a sum they steer. The denominator shifts in two one-hot steps, by 4
+  // half of a sum they steer or quarter of a shift result. The denominator shifts in two one-hot steps, by 4
   // times the upper bits and then by the lower bits, with one copy of each select
   // for each quarter of the result. A binary select would reach the whole width
   // of its first shift step, and a single one-hot step loads every sum bit 16 times.
   logic [5:0][LANE_BITS-1:0] lane_copy;
-  logic [3:0][3:0]           nshift_copy;
+  logic [7:0][3:0]           nshift_copy;
   logic [3:0][3:0]           nshift_coarse_copy;
   logic [3:0][3:0]           nshift_fine_copy;
 
   always_ff @(posedge pipe_gclk) begin
     lane_copy <= {6{lane[1]}};
-    nshift_copy <= {4{nshift[2]}};
+    nshift_copy <= {8{nshift[2]}};
     nshift_coarse_copy <= {4{4'd1 << nshift[2][3:2]}};
     nshift_fine_copy <= {4{4'd1 << nshift[2][1:0]}};
   end
@@ -191,18 +191,16 @@ module combiner #(
   logic [33:0]        shifted_d;
   logic [33:0]        shifted_d_coarse;
   logic [33:0]        shifted_d_next;
-  // each copy of the shift feeds one half of the result
+  // each copy of the shift feeds one quarter of the result
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [34:0] shifted_i_low;
-  logic signed [34:0] shifted_i_high;
-  logic signed [34:0] shifted_q_low;
-  logic signed [34:0] shifted_q_high;
+  logic [3:0][34:0]   shifted_i_part;
+  logic [3:0][34:0]   shifted_q_part;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign shifted_i_low = total_i >>> (15 + 32'(nshift_copy[0]));
-  assign shifted_i_high = total_i >>> (15 + 32'(nshift_copy[1]));
-  assign shifted_q_low = total_q >>> (15 + 32'(nshift_copy[2]));
-  assign shifted_q_high = total_q >>> (15 + 32'(nshift_copy[3]));
+  for (genvar p = 0; p < 4; p++) begin : g_shift_part
+    assign shifted_i_part[p] = total_i >>> (15 + 32'(nshift_copy[p]));
+    assign shifted_q_part[p] = total_q >>> (15 + 32'(nshift_copy[4 + p]));
+  end
 
   always_comb begin
     shifted_d_coarse = '0;
@@ -224,8 +222,8 @@ module combiner #(
   end
 
   always_ff @(posedge pipe_gclk) begin
-    shifted_i <= {shifted_i_high[19:10], shifted_i_low[9:0]};
-    shifted_q <= {shifted_q_high[19:10], shifted_q_low[9:0]};
+    shifted_i <= {shifted_i_part[3][19:15], shifted_i_part[2][14:10], shifted_i_part[1][9:5], shifted_i_part[0][4:0]};
+    shifted_q <= {shifted_q_part[3][19:15], shifted_q_part[2][14:10], shifted_q_part[1][9:5], shifted_q_part[0][4:0]};
   end
 
   always_ff @(posedge denominator_gclk) begin
