@@ -73,7 +73,7 @@ module recip (
   // bits 15 and 14, and 3m
   logic [16:0] trial_14;
   logic        taken_14;
-  logic [15:0] divisor_3;
+  logic [15:0] divisor_3 [2];
   logic [17:0] triple_3;
   logic [15:0] rest_3;
   logic [1:0]  quotient_3;
@@ -83,27 +83,27 @@ module recip (
   assign taken_14 = trial_14 >= {1'b0, mantissa};
 
   always_ff @(posedge clk) begin
-    divisor_3 <= mantissa;
+    divisor_3 <= '{mantissa, mantissa};
     triple_3 <= {2'b00, mantissa} + {1'b0, mantissa, 1'b0};
     rest_3 <= taken_14 ? 16'(trial_14 - {1'b0, mantissa}) : trial_14[15:0];
     quotient_3 <= {1'b1, taken_14};
     exponent_3 <= exponent_2;
   end
 
-  // radix-4 stages
+  // radix-4 stages, with a divisor copy for each of the two steps
   logic [17:0] step_13;
   logic [17:0] step_11;
-  logic [15:0] divisor_4;
+  logic [15:0] divisor_4 [2];
   logic [17:0] triple_4;
   logic [15:0] rest_4;
   logic [5:0]  quotient_4;
   logic [4:0]  exponent_4;
 
-  assign step_13 = divide_step(rest_3, divisor_3, triple_3);
-  assign step_11 = divide_step(step_13[17:2], divisor_3, triple_3);
+  assign step_13 = divide_step(rest_3, divisor_3[0], triple_3);
+  assign step_11 = divide_step(step_13[17:2], divisor_3[1], triple_3);
 
   always_ff @(posedge clk) begin
-    divisor_4 <= divisor_3;
+    divisor_4 <= '{divisor_3[0], divisor_3[0]};
     triple_4 <= triple_3;
     rest_4 <= step_11[17:2];
     quotient_4 <= {quotient_3, step_13[1:0], step_11[1:0]};
@@ -112,17 +112,17 @@ module recip (
 
   logic [17:0] step_9;
   logic [17:0] step_7;
-  logic [15:0] divisor_5;
+  logic [15:0] divisor_5 [2];
   logic [17:0] triple_5;
   logic [15:0] rest_5;
   logic [9:0]  quotient_5;
   logic [4:0]  exponent_5;
 
-  assign step_9 = divide_step(rest_4, divisor_4, triple_4);
-  assign step_7 = divide_step(step_9[17:2], divisor_4, triple_4);
+  assign step_9 = divide_step(rest_4, divisor_4[0], triple_4);
+  assign step_7 = divide_step(step_9[17:2], divisor_4[1], triple_4);
 
   always_ff @(posedge clk) begin
-    divisor_5 <= divisor_4;
+    divisor_5 <= '{divisor_4[0], divisor_4[0]};
     triple_5 <= triple_4;
     rest_5 <= step_7[17:2];
     quotient_5 <= {quotient_4, step_9[1:0], step_7[1:0]};
@@ -137,11 +137,11 @@ module recip (
   logic [13:0] quotient_6;
   logic [4:0]  exponent_6;
 
-  assign step_5 = divide_step(rest_5, divisor_5, triple_5);
-  assign step_3 = divide_step(step_5[17:2], divisor_5, triple_5);
+  assign step_5 = divide_step(rest_5, divisor_5[0], triple_5);
+  assign step_3 = divide_step(step_5[17:2], divisor_5[1], triple_5);
 
   always_ff @(posedge clk) begin
-    divisor_6 <= divisor_5;
+    divisor_6 <= divisor_5[0];
     triple_6 <= triple_5;
     rest_6 <= step_3[17:2];
     quotient_6 <= {quotient_5, step_5[1:0], step_3[1:0]};
