@@ -26,13 +26,13 @@ set_dont_use {
 
 # Register rules
 # Registers keep their names and values, so that the RTL check and equivalence pair them.
-# A register with more than 20 readers gets copies, each near its share of the
+# A register with more than 16 readers gets copies, each near its share of the
 # readers, so that none drives more than the specification's 24 loads after
 # placement. Copies of registers without a reset may power up unlike their source,
 # which -unreset allows; they agree once written.
 set_design_rules -same_polarity
 set_register_policy -unreset keep
-set_register_copies -max_fanout 20
+set_register_copies -max_fanout 16
 set_keep_registers
 
 # Design
