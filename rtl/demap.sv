@@ -14,7 +14,7 @@ module demap (
   logic [3:0]  qam16;
   logic [15:0] threshold [2];
   logic [3:0]  bias_shift [4];
-  logic [3:0]  scale_shift [4][5];
+  logic [3:0]  scale_shift [4][6];
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -23,7 +23,7 @@ module demap (
       threshold[1] <= start_threshold;
       for (int lane = 0; lane < 4; lane++) begin
         bias_shift[lane] <= start_shift;
-        for (int c = 0; c < 5; c++) begin
+        for (int c = 0; c < 6; c++) begin
           scale_shift[lane][c] <= start_shift;
         end
       end
@@ -57,13 +57,14 @@ module demap (
   endfunction
 
   // each part of the shifted value takes its own copy of the shift
-  function automatic logic [5:0] scale(input logic signed [18:0] value, input logic [3:0] s [5]);
+  function automatic logic [5:0] scale(input logic signed [18:0] value, input logic [3:0] s [6]);
     logic signed [18:0] shifted;
     shifted[2:0] = 3'(value >>> s[0]);
     shifted[5:3] = 3'((value >>> s[1]) >>> 3);
-    shifted[10:6] = 5'((value >>> s[2]) >>> 6);
-    shifted[14:11] = 4'((value >>> s[3]) >>> 11);
-    shifted[18:15] = 4'((value >>> s[4]) >>> 15);
+    shifted[8:6] = 3'((value >>> s[2]) >>> 6);
+    shifted[10:9] = 2'((value >>> s[3]) >>> 9);
+    shifted[14:11] = 4'((value >>> s[4]) >>> 11);
+    shifted[18:15] = 4'((value >>> s[5]) >>> 15);
     if (shifted > 19'sd31) begin
       return 6'h1f;
     end else if (shifted < -19'sd32) begin
