@@ -13,10 +13,10 @@ module idft_twiddle (
   // The angle is kept as quadrant and offset (0 to 179 half-degrees), with
   // 180 - offset beside it, so both table addresses come straight from
   // registers, one for each table. Copy 0 of each offset steps the angle and
-  // copies 1 to 5 address five parts of the table.
+  // copies 1 to 6 address six parts of the table.
   logic [1:0]        quadrant;
-  logic [7:0]        offset [6];
-  logic [7:0]        offset_back [6];
+  logic [7:0]        offset [7];
+  logic [7:0]        offset_back [7];
   logic [7:0]        offset_next;
   logic [7:0]        offset_back_next;
   logic [8:0]        offset_sum;
@@ -45,7 +45,7 @@ module idft_twiddle (
   end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 6; c++) begin
+    for (int c = 0; c < 7; c++) begin
       if (clear) begin
         offset[c] <= 8'd0;
         offset_back[c] <= 8'd180;
@@ -58,15 +58,17 @@ module idft_twiddle (
 
   // table lookup, each part from its own address copy
   assign lookup_front[3:0] = 4'(cos_quarter(offset[1]));
-  assign lookup_front[5:4] = 2'(cos_quarter(offset[2]) >> 4);
-  assign lookup_front[6] = 1'(cos_quarter(offset[3]) >> 6);
-  assign lookup_front[7] = 1'(cos_quarter(offset[4]) >> 7);
-  assign lookup_front[15:8] = 8'(cos_quarter(offset[5]) >> 8);
+  assign lookup_front[4] = 1'(cos_quarter(offset[2]) >> 4);
+  assign lookup_front[5] = 1'(cos_quarter(offset[3]) >> 5);
+  assign lookup_front[6] = 1'(cos_quarter(offset[4]) >> 6);
+  assign lookup_front[7] = 1'(cos_quarter(offset[5]) >> 7);
+  assign lookup_front[15:8] = 8'(cos_quarter(offset[6]) >> 8);
   assign lookup_back[3:0] = 4'(cos_quarter(offset_back[1]));
-  assign lookup_back[5:4] = 2'(cos_quarter(offset_back[2]) >> 4);
-  assign lookup_back[6] = 1'(cos_quarter(offset_back[3]) >> 6);
-  assign lookup_back[7] = 1'(cos_quarter(offset_back[4]) >> 7);
-  assign lookup_back[15:8] = 8'(cos_quarter(offset_back[5]) >> 8);
+  assign lookup_back[4] = 1'(cos_quarter(offset_back[2]) >> 4);
+  assign lookup_back[5] = 1'(cos_quarter(offset_back[3]) >> 5);
+  assign lookup_back[6] = 1'(cos_quarter(offset_back[4]) >> 6);
+  assign lookup_back[7] = 1'(cos_quarter(offset_back[5]) >> 7);
+  assign lookup_back[15:8] = 8'(cos_quarter(offset_back[6]) >> 8);
 
   always_ff @(posedge clk) begin
     table_front <= lookup_front;
