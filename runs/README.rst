@@ -35,3 +35,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - 2,189 congested gcells at global route
      - 0
      - not recorded
+   * - `003 <003-power-grid.rst>`_
+     - 8bd501a
+     - GDS
+     - +15 (flow)
+     - 0
+     - +7 (flow)
+     - 1,194 gcell edges over capacity at global route
+     - 0
+     - 16,187
