@@ -6,9 +6,7 @@
 // of the input path, the drain and the context port, and its state names the owner of
 // its memories. After ACTIVE a slot stays busy, still owned by the input path, until
 // that path has no access of the slot in flight.
-module cfg_regs #(
-  parameter int DRAIN_START_COPIES = 28
-) (
+module cfg_regs (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rst_cfg_n,
@@ -38,10 +36,8 @@ module cfg_regs #(
   input  logic             dropped,
 
   output logic             drain_start,
-  output logic [DRAIN_START_COPIES-1:0] drain_start_copy,
   output logic [1:0]       drain_slot,
   output logic [2:0]       drain_nprb,
-  output logic [2:0]       drain_nprb_copy,
   output logic             drain_qam16,
   output logic [31:0]      drain_noise,
   output logic [15:0]      drain_threshold,
@@ -520,26 +516,20 @@ module cfg_regs #(
   assign slot_owner = owner_q;
 
   // drain command
-  // drain_start is kept for the drain's run gate alone. The drain's datapath
-  // registers take drain_start_copy, one copy for each group of about 16 loads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_start <= 1'b0;
-      drain_start_copy <= '0;
     end else begin
       drain_start <= |drain_taken;
-      drain_start_copy <= {DRAIN_START_COPIES{|drain_taken}};
     end
   end
 
   // The drain takes its configuration with drain_start, so these registers load on
-  // every command and keep the refusal checks out of their enable. The size has a
-  // second copy for the transform.
+  // every command and keep the refusal checks out of their enable.
   always_ff @(posedge clk) begin
     if (command) begin
       drain_slot <= command_slot;
       drain_nprb <= nprb[command_slot];
-      drain_nprb_copy <= nprb[command_slot];
       drain_qam16 <= qam16[command_slot];
       drain_noise <= noise_q[command_slot];
       drain_threshold <= threshold_q[command_slot];
