@@ -1,8 +1,9 @@
 Power grid with M7 straps
 =========================
 
-The layout of commit 462db08 (register copies, clk_cfg tree delayed to
-clk_core's latency) taken to GDS twice from one netlist: once with the power
+The netlist and flow of commit 462db08 (register copies, clk_cfg tree delayed
+to clk_core's latency), with the clock tree's net names of da448e4, taken to
+GDS twice: once with the power
 grid as it stood, and once with the grid of commit 8bd501a. Static IR drop,
 power, the grid and routing were judged by the sign-off command on both
 (groups grid, power, ir and routing, and drc on the new grid), and timing is
