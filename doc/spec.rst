@@ -401,8 +401,12 @@ side of it, and the register port, clocks, resets and test ports on the west
 edge.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5 straps every
-2.16 um and M6 straps every 4.32 um, and a mesh of 1.6 um straps every 10.8 um
-on M8 and M9, whose M9 straps are the block's supply pins. Over each SRAM, M5
+2.16 um, M6 straps every 4.32 um, and M7 straps of 0.288 um centred under the
+M9 straps, which join every M6 strap to the mesh of 1.6 um straps every
+10.8 um on M8 and M9. The M9 straps are the block's supply pins. The M7 straps
+are needed because M6 and M8 both run east-west: a stack from M6 straight to
+M9 needs an M8 pad beside the M8 strap, and a wide M8 strap leaves no room for
+most of them. Over each SRAM, M5
 straps every 2.304 um cross its M4 supply stripes.
 
 Clocking
