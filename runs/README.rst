@@ -44,3 +44,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - 1,194 gcell edges over capacity at global route
      - 0
      - 16,187
+   * - `004 <004-register-copies.rst>`_
+     - a68e85b
+     - GDS
+     - +14 (flow)
+     - 0
+     - +7 (flow)
+     - 601 gcell edges over capacity at global route
+     - 0
+     - not recorded

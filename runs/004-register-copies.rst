@@ -1,0 +1,71 @@
+Register copies against the fanout limit
+========================================
+
+The specification allows no register but the reset synchronizers to drive more
+than 24 loads after placement. The project's fanout check counts a register's
+loads through the buffers and inverters behind it. On the placed design of run
+002 it found 693 register outputs over the limit, the worst
+``u_cfg_regs.drain_start`` at 422 loads through 38 buffers; most of the rest
+were multiplier operands and the selects of wide buses.
+
+Three steps followed, each judged at placement:
+
+=========================================================  ================  =============
+Change                                                     Registers over 24 Worst
+=========================================================  ================  =============
+none (run 002)                                             693               422
+synthesis copies any register with more than 20 readers    255               416
+copies in the RTL of selects, shifts and table addresses   119 to 146       about 430
+(input path, context port, slot memories, register file)
+copies in the drain's RTL, and synthesis copies from 16    5                 559
+=========================================================  ================  =============
+
+Synthesis makes no copy of a register behind the clock-domain crossing or in
+front of a clock gate's enable, and could not part the readers of a few others,
+so those were copied in the RTL, one copy for each group of readers. The sign
+bits of the drain's multiplier operands now enter as a separate subtraction,
+which took the operand registers off the list. Equivalence proves the copies
+in two steps: the RTL against the netlist without copies, then the layout
+netlist against that one, with each copy matched to its source. Both steps
+passed on the final netlist of this run (``make equivalence-final``).
+
+Left over (``signoff/pending``)::
+
+    check_fanout: 23010 registers, 23010 outputs in use, 6 reset synchronizer flops left out
+     loads   buffers  output
+       559        64  u_cfg_regs.drain_start$_DFF_P_/QN
+        33         2  u_align.read_ptr$_DFFE_PP_/QN
+        30         6  u_cfg_regs.drain_nprb\[2\]$_DFFE_PP_/QN
+        26         1  u_drain.u_idft.g_twiddle\[4\].u_twiddle.offset\[1\]\[2\]$_DFFE_PP_/QN
+        25         1  u_drain.u_idft.g_twiddle\[4\].u_twiddle.offset\[3\]\[0\]$_DFFE_PP_/QN
+    check_fanout: FAIL: 5 register outputs drive more than 24 loads
+
+``drain_start`` loads the drain's configuration registers in the IDFT and the
+demapper as well as its own, and those capture blocks take it as the enable of
+about 230 registers. It needs copies passed into the IDFT and the demapper, a
+change of their ports that was not made in this session. The twiddle table
+addresses are heavy on their low bits, so a lasting fix holds part of the
+address pre-decoded.
+
+The layout of commit a68e85b, through every stage to the GDS, at the flow's own
+timer:
+
+===============================  ==============================================
+Figure                           Value
+===============================  ==============================================
+synthesized cells                85,209, of them 23,015 registers
+outline                          506.25 x 101.25 um, core 504.09 x 99.09 um
+placed utilization               54.3%
+worst setup, SS                  +14.04 ps, TNS 0
+worst hold                       +7.37 ps
+global route                     601 gcell edges over the adjusted capacity,
+                                 all with free tracks
+detailed route                   0 violations, 0 antenna violations
+SLVT share                       12.2% synthesized, 8.3% placed, 11.3% routed
+scan                             16 chains of 1,438 or 1,439 flops, flushed in
+                                 simulation
+===============================  ==============================================
+
+The floorplan check, the SRAM pin access check, the four-state reset check, the
+SLVT share and the scan flush passed on this layout; the fanout check failed as
+above.
