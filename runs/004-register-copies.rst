@@ -69,3 +69,43 @@ scan                             16 chains of 1,438 or 1,439 flops, flushed in
 The floorplan check, the SRAM pin access check, the four-state reset check, the
 SLVT share and the scan flush passed on this layout; the fanout check failed as
 above.
+
+Sign-off on this layout
+-----------------------
+
+The sign-off command ran on this layout with every group but the bench's own
+(lock, design, bench, coverage, mutants, which pass on the RTL) and the DRC
+deck, which passed on the grid of run 003 and was not run again. From its
+report::
+
+    PASS  size         2 of 2 items passed, 90 s
+    PASS  placement    4 of 4 items passed, 103 s
+    PASS  structure    7 of 7 items passed, 110 s
+    PASS  grid         7 of 7 items passed, 159 s
+    PASS  macros       7 of 7 items passed, 227 s
+    FAIL  crossings    6 of 7 items passed, 308 s
+    PASS  equiv        6 of 6 items passed, 452 s
+    PASS  parasitics   3 of 3 items passed, 655 s
+    PASS  electrical   13 of 13 items passed, 656 s
+    FAIL  slack        44 of 45 items passed, 664 s
+            fail hold/shift/FF: -0.00301 ns (at least 0), u_cfg_regs.core_rdata[3]$_DFFE_PP_/QN
+            to u_cfg_port.rdata_q[3]$_DFFE_PP_/D; 4 of 47176 endpoints miss, by 0.004479 ns in all
+    PASS  corners      11 of 11 items passed, 664 s
+    PASS  lvs          7 of 7 items passed, 680 s
+    PASS  gatesim      14 of 14 items passed, 1037 s
+    PASS  power        4 of 4 items passed, 1409 s
+    PASS  routing      6 of 6 items passed, 1596 s
+    PASS  ir           2 of 2 items passed, 1719 s
+    FAIL  rtl          5 of 6 items passed, 2112 s
+
+The static drop was 0.40% on VDD and 0.43% on VSS. The crossings failure is
+the reset entry: the check finds the pin resets reaching flops through the
+test_mode bypass of the reset synchronizers in func mode. The hold miss is on
+the register port's read data, which crosses from clk_core to clk_cfg and is
+timed in shift mode with both clocks together. The rtl check could not pair
+three reciprocal registers that synthesis joined to others, and found 40 LLR
+output registers whose next states it could not match; the project's own
+equivalence proves the same netlist equal to the RTL. Each is listed in
+``signoff/pending``. The clocks, sdc, constrained, exceptions and goals groups
+had not reported when this record was written; on the layout before the grid
+change they all passed.
