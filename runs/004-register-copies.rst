@@ -47,8 +47,12 @@ change of their ports that was not made in this session. The twiddle table
 addresses are heavy on their low bits, so a lasting fix holds part of the
 address pre-decoded.
 
-The layout of commit a68e85b, through every stage to the GDS, at the flow's own
-timer:
+The layout of commit a68e85b, through every stage to the GDS (signal metals M4,
+M6 and M7 drawn), at the flow's own timer:
+
+.. image:: images/final-routed.png
+   :width: 100%
+   :alt: routed pusch_rx of run 004
 
 ===============================  ==============================================
 Figure                           Value
