@@ -144,7 +144,8 @@ The context image of a slot is 415 beats:
 Beat      Contents
 ========  =================================================================
 0         header: bits 11:0 repetitions done, bit 12 accumulators fresh,
-          bit 13 hop 0 fresh, bit 14 hop 1 fresh, other bits zero
+          bit 13 hop 0 fresh, bit 14 hop 1 fresh, bit 15 damaged, other bits
+          zero
 1-234     numerator memory words 0 to 233
 235-414   estimate memory words 0 to 179
 ========  =================================================================
@@ -154,9 +155,9 @@ The word contents are given in the specification, section Memories.
 beat comes early or late sets ``ERRORS.load``, takes and discards beats up to
 and including the one with ``ctx_ld_last``, and leaves the image invalid
 (``SLOT_STATUS.valid`` low). LOAD and SWAP clear the slot's valid bit when they
-start. A good load sets it again, takes the slot's progress from the header and
-clears ``SLOT_STATUS.broken``; a failed load changes neither the progress nor
-the broken bit. The header's unused bits are ignored. A store sends the image in the same order with
+start. A good load sets it again, takes the slot's progress and damaged bit
+from the header and clears ``SLOT_STATUS.broken``; a failed load changes
+neither the progress nor the broken and damaged bits. The header's unused bits are ignored. A store sends the image in the same order with
 ``ctx_st_last`` on beat 414 and zeros in the header's unused bits.
 
 LOAD and STORE move one beat per cycle when the neighbour keeps up. SWAP stores
@@ -194,7 +195,7 @@ Address  Name             Type  Contents
 =======  ===============  ====  ====================================================
 0x0000   ID               RO    0x50525801
 0x0004   COMMAND          WO    bits 2:0 opcode, 5:4 slot, 8 fresh (ARM only); reads 0
-0x0008   ERRORS           W1C   bit 0 refused, bit 1 load, bit 2 stream
+0x0008   ERRORS           W1C   bit 0 refused, bit 1 load, bit 2 stream, bit 3 damaged
 0x000C   STREAM_ERRORS    RO    stream errors, 16 bits, saturating; a write clears it
 0x0010   DROPPED          RO    beats discarded for slots not taking, 16 bits,
                                 saturating; a write clears it
@@ -216,7 +217,7 @@ Offset  Name         Type  Contents
 0x0C    THRESHOLD    RW    bits 15:0 16QAM threshold T, unsigned
 0x10    STATUS       RO    bits 1:0 state, 2 busy, 3 valid, 4 broken, 5 accumulators
                            fresh, 6 hop 0 fresh, 7 hop 1 fresh, 8 stop pending,
-                           27:16 repetitions done
+                           9 damaged, 27:16 repetitions done
 ======  ===========  ====  ==============================================================
 
 States are 0 IDLE, 1 ACTIVE, 2 DRAINING and 3 CONTEXT. A configuration is
@@ -236,14 +237,15 @@ Command  Op  Allowed when                          Effect
 =======  ==  ====================================  ===========================================
 ARM      1   IDLE, image valid, configuration      ACTIVE. With fresh, repetitions done is
              valid, and with fresh or with         cleared, all three fresh bits are set and
-             repetitions done below R              broken is cleared. The slot takes subframes
-                                                   that open from cycle E + 1 on.
+             repetitions done below R and the      broken and damaged are cleared. The slot
+             image not damaged                     takes subframes that open from cycle E + 1
+                                                   on.
 STOP     2   ACTIVE                                stop pending: the slot ends after the
                                                    subframe in progress, or two cycles
                                                    later if none is open
 DRAIN    3   IDLE, image valid, configuration      DRAINING; 12 symbols are drained
-             valid, accumulators not fresh, no
-             other slot DRAINING
+             valid, accumulators not fresh, image
+             not damaged, no other slot DRAINING
 LOAD     4   IDLE, no slot in CONTEXT              CONTEXT; one image is taken from ctx_ld
 STORE    5   IDLE, no slot in CONTEXT              CONTEXT; the image is sent on ctx_st
 SWAP     6   IDLE, no slot in CONTEXT              CONTEXT; store and load in one pass
@@ -257,6 +259,17 @@ repetitions done reaches R, or at the end of a subframe with stop pending, the
 slot stops taking subframes and returns to IDLE once its last memory access has
 been made. A broken subframe changes neither count nor fresh bits, and ends a
 pending stop like a complete one.
+
+A broken subframe damages the image when it wrote a word that holds an
+accumulation: a numerator or denominator word while the accumulators were not
+fresh, or an estimate word of its hop while that hop was not fresh (while they
+are fresh, the first complete subframe overwrites such leftovers). The slot
+then sets ``SLOT_STATUS.damaged`` and ``ERRORS.damaged``, takes no further
+subframe, and returns to IDLE once the broken subframe's last memory access has
+been made, as after a final subframe. Repetitions done keeps its value. While
+damaged is set, DRAIN and ARM without fresh are refused; ARM with fresh clears
+it, and a good load takes it from the image header. A store writes it into the
+header, so a damaged image stays damaged when it is loaded again.
 
 Busy intervals
 ~~~~~~~~~~~~~~
@@ -283,15 +296,23 @@ SWAP                the later of the two, E + 838 without gaps
 Resets
 ------
 
-Each reset is asserted asynchronously at its pin and released through a
-two-flop synchronizer in its own domain. A reset of one domain alone returns
+Each reset pin is asynchronous to the block's clocks. It is sampled by a
+two-flop synchronizer in every domain that it resets, and both its assertion
+and its release take effect on a rising edge of that domain's clock: the
+domain's logic and its port gates enter reset together on the second or third
+rising edge after the pin falls, and leave it on the second or third rising
+edge after the pin rises. The clock must run while the pin is low, and the pin
+must stay low for at least three cycles of every clock that it resets
+(``rst_cfg_n``: three ``clk_cfg`` cycles). A reset of one domain alone returns
 that domain to its reset state while the other keeps running.
 
 A core reset returns every slot to IDLE with its image invalid, returns
 CONFIG, REPS, NOISE and THRESHOLD to zero, clears the counters and error bits, discards beats in flight and ends any drain, load or
 store at once. No port accepts a transfer while the logic behind it is in reset:
-``elem_ready``, ``ctx_ld_ready``, ``llr_valid`` and ``ctx_st_valid`` are low
-from the cycle the reset asserts until after it is released, and
+``elem_ready``, ``ctx_ld_ready``, ``llr_valid`` and ``ctx_st_valid`` change only
+on rising edges of ``clk_core``, are low from the edge on which the core enters
+reset until after it is released (a beat taken on that edge is discarded with
+the others in flight), and
 ``elem_ready`` and ``ctx_ld_ready`` rise no earlier than the second cycle after
 release. The SRAM contents are not cleared, but are unusable until reloaded.
 
@@ -302,5 +323,5 @@ acknowledge and does not execute again. A request raised during a core reset
 executes once, within four cycles after the reset is released.
 
 A register port reset lowers ``cfg_ack`` and clears the handshake on both
-sides. An access cut short by it may or may not have executed; the order is
+sides, each side on an edge of its own clock. An access cut short by it may or may not have executed; the order is
 free, and the requester must start the access again after the reset.

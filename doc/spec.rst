@@ -234,9 +234,15 @@ slot. Numerator and denominator words are touched once per subframe.
 A subframe that breaks leaves the writes it has made. An estimate word is
 written for every position that was taken. A numerator or denominator word is
 written only once all four of its positions were taken, so a group cut short by
-the break is not written. ARM with fresh makes such leftovers harmless: the
-fresh bits stay set until a subframe completes, so the first complete subframe
-overwrites them.
+the break is not written. While the accumulators and the hop are fresh, such
+leftovers are harmless: the fresh bits stay set until a subframe completes, so
+the first complete subframe overwrites them. Otherwise the leftovers are part
+of the accumulation, which no later subframe can repair: a broken subframe
+that wrote a numerator or denominator word while the accumulators were not
+fresh, or an estimate word of its hop while that hop was not fresh, damages
+the image. The slot then stops taking subframes and the image is marked
+damaged until an ARM with fresh or a good load (see the interface description,
+section Commands).
 
 Drain
 ~~~~~
@@ -346,11 +352,16 @@ address, data and direction held by the clk_cfg side until the acknowledge
 returns, so they cross as qualified data; and the acknowledge level and the
 held read data back the same way.
 
-Both resets are released through a two-flop ``rst_sync`` in their own domain,
-and a third ``rst_sync`` brings the clk_cfg reset into clk_core for the core
-side of the handshake. Every other flop has a synchronous reset or none,
-because ASAP7 has no scan flop with an asynchronous reset. With ``test_mode``
-high the pin resets bypass the synchronizers.
+Each reset pin is sampled by a two-flop ``rst_sync`` in its own domain, for
+assertion and release alike, and a third ``rst_sync`` brings the clk_cfg reset
+into clk_core for the core side of the handshake. Every other flop has a
+synchronous reset or none, because ASAP7 has no scan flop with an asynchronous
+reset, and the port gates take the same registered reset. A domain, its logic
+and its port gates together, therefore enters and leaves reset on one timed
+clock edge, and no reset reaches running logic or a port between edges. The
+clocks run while a reset pin is low. With ``test_mode`` high the
+synchronizer's flops are preset to 1 and the pin resets pass straight to the
+logic, so the tester drives every reset from the pins.
 
 Clock gates are ``clk_gate`` wrappers around the kit's integrated clock gate,
 with its test enable on ``scan_en``. The input path, the drain, the context port

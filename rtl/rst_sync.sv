@@ -1,4 +1,6 @@
-// Reset synchronizer: asserts at once, releases on the second clock edge
+// Reset synchronizer: the pin is sampled by two flops, so that the domain
+// enters and leaves reset on a clock edge. In test the flops are preset and the
+// pin passes straight through.
 module rst_sync (
     input  logic clk,
     input  logic rst_n_in,
@@ -9,17 +11,20 @@ module rst_sync (
     logic meta;
     logic held;
 
-    always_ff @(posedge clk or negedge rst_n_in) begin
-        if (!rst_n_in) begin
-            meta <= 1'b0;
-            held <= 1'b0;
-        end else begin
+    // Assertion and release both pass the two stages. The preset holds the
+    // output stage at 1 in test, which is its only asynchronous input.
+    always_ff @(posedge clk or posedge test_mode) begin
+        if (test_mode) begin
             meta <= 1'b1;
+            held <= 1'b1;
+        end else begin
+            meta <= rst_n_in;
             held <= meta;
         end
     end
 
-    // Scan controls the resets from the pin, so the synchronizer is bypassed in test.
-    assign rst_n_out = test_mode ? rst_n_in : held;
+    // In functional operation the pin term is 1 and the output is the second
+    // stage; in test the second stage is 1 and the output is the pin.
+    assign rst_n_out = held & (rst_n_in | ~test_mode);
 
 endmodule
