@@ -20,14 +20,17 @@ DMRS_AMPLITUDE = 32767
 class Scenario:
     """What the air carries for one UE: channel per hop, DMRS and data bits."""
 
-    def __init__(self, rng, config, level, noise_ratio):
+    def __init__(self, rng, config, level, noise_ratio, steady=None):
         self.rng = rng
         self.config = config
         self.level = level
         self.noise_sigma = noise_ratio * level / math.sqrt(2)
         self.clipped = 0
         self.peak = 0
-        self.channel = [self.make_channel() for _ in range(2)]
+        if steady is None:
+            self.channel = [self.make_channel() for _ in range(2)]
+        else:
+            self.channel = [[[steady] * 72 for _ in range(4)] for _ in range(2)]
         self.dmrs = [[cmath.exp(1j * math.pi / 4 * (2 * rng.randrange(4) + 1)) for _ in range(72)]
                      for _ in range(2)]
         bits_per_symbol = 4 if config.qam16 else 2
@@ -150,21 +153,25 @@ def bit_errors(scenario, beats):
 class Case:
     """One slot's job: load, ARM, subframes, drain and store."""
 
-    def __init__(self, name, seed, slot, config, level, noise_ratio):
+    def __init__(self, name, seed, slot, config, level, noise_ratio, steady=None):
         self.name = name
         self.rng = random.Random(seed)
         self.slot_number = slot
         self.config = config
-        self.scenario = Scenario(self.rng, config, level, noise_ratio)
+        self.scenario = Scenario(self.rng, config, level, noise_ratio, steady)
         config.noise = self.scenario.noise_term()
         self.beats = []
         self.subframes = 0
         self.stream_errors = 0
 
-    def start(self, fresh, history=(), header=None):
+    def start(self, fresh, history=(), header=None, image=None):
         """Load image and ARM; history gives the hops of earlier complete subframes,
-        header the image's progress where no history is given."""
-        image = random_image(self.rng, self.scenario)
+        header the image's progress where no history is given, and image an image
+        to load in place of a random one."""
+        if image is None:
+            image = random_image(self.rng, self.scenario)
+        else:
+            image = list(image)
         if header is not None:
             image[0] = header
         if history:
@@ -208,8 +215,13 @@ class Case:
             raise RuntimeError(f"{self.name}: slot still ACTIVE after the stream")
         self.stream_errors = self.path.stream_errors
         set_drain_parameters(self.slot)
-        self.llr = model.drain(self.slot)
+        # a damaged image is not drained: DRAIN is refused
+        self.llr = model.drain(self.slot) if self.slot.drain_allowed() else []
         self.store = self.slot.image()
+
+    def errors(self):
+        """ERRORS bits that the case sets: stream and damaged."""
+        return (4 if self.stream_errors else 0) | (8 if self.slot.damage_reported else 0)
 
     def params(self):
         return [
@@ -225,6 +237,9 @@ class Case:
             self.config.size,
             self.slot.status(),
             self.slot.repetitions_done,
+            self.path.dropped,
+            self.stream_errors,
+            self.errors(),
         ]
 
     def write(self, root):
@@ -237,8 +252,12 @@ class Case:
         write_hex(os.path.join(folder, "store.hex"), self.store, 32)
 
     def summary(self):
-        errors, count, saturated = bit_errors(self.scenario, self.llr)
         modulation = "16QAM" if self.config.qam16 else "QPSK"
+        if not self.llr:
+            return (f"{self.name:16s} slot {self.slot_number} M {self.config.size:2d} {modulation:5s} "
+                    f"R {self.config.repetitions} k {self.config.k} subframes {self.subframes} "
+                    f"status {self.slot.status():08x} dropped {self.path.dropped} DRAIN refused")
+        errors, count, saturated = bit_errors(self.scenario, self.llr)
         return (f"{self.name:16s} slot {self.slot_number} M {self.config.size:2d} {modulation:5s} "
                 f"R {self.config.repetitions} k {self.config.k} subframes {self.subframes} "
                 f"status {self.slot.status():08x} stream errors {self.stream_errors} "
@@ -292,11 +311,60 @@ def broken_case():
 
 
 def broken_continue_case():
+    """Hop 0 and the accumulators are not fresh, so the cut damages the image."""
     case = Case("broken_continue", 110, 1, config(2, (4, 2), 0, 3, 3), 3000, 0.6)
     case.start(fresh=False, history=(0,))
     case.truncated(0, 6, 48 + 6)
     case.clean(0)
     case.clean(1)
+    return case
+
+
+def damaged_numerators_case():
+    """Cut in data symbol 6 on hop 1, still fresh, so only the numerators are damaged."""
+    case = Case("damaged_numerators", 118, 2, config(3, (2, 1), 1, 2, 3), 5000, 0.3)
+    case.start(fresh=False, history=(0,))
+    case.truncated(1, 8, 30)
+    case.clean(1)
+    return case
+
+
+def damaged_estimate_case():
+    """Cut after the first DMRS symbol on hop 0, which is not fresh: only estimates written."""
+    case = Case("damaged_estimate", 119, 3, config(2, (0, 3), 0, 3, 3), 5000, 0.6)
+    case.start(fresh=False, history=(0,))
+    case.truncated(0, 1, 0)
+    case.clean(0)
+    return case
+
+
+def harmless_hop_case():
+    """The same cut as damaged_estimate on hop 1, still fresh: the run goes on."""
+    case = Case("harmless_hop", 120, 0, config(2, (0, 3), 0, 3, 3), 5000, 0.6)
+    case.start(fresh=False, history=(0,))
+    case.truncated(1, 1, 0)
+    case.clean(1)
+    case.clean(0)
+    return case
+
+
+def rearm_case(damaged):
+    """ARM with fresh on the stored image of damaged_numerators, then a clean run."""
+    # the same seed gives the same air, so the image's DMRS words fit
+    case = Case("rearm", 118, 2, config(3, (2, 1), 1, 2, 3), 5000, 0.3)
+    case.start(fresh=True, image=damaged.store)
+    for hop in (0, 1, 0):
+        case.clean(hop)
+    return case
+
+
+def steady_case():
+    """A constant channel of I = Q = 8192 on every antenna, 2^27 of |h|^2 each, over
+    32 repetitions: a denominator without the numerator shift would saturate."""
+    case = Case("steady_reps", 121, 1, config(2, (1, 4), 1, 3, 32), 8192, 0.02, steady=complex(1, 1))
+    case.start(fresh=True)
+    for count in range(32):
+        case.clean(count % 2)
     return case
 
 
@@ -415,6 +483,7 @@ class DrainCase(Case):
         self.beats = []
         self.subframes = 0
         self.slot = model.Slot(self.slot_number, self.config, self.load)
+        self.path = model.InputPath({self.slot_number: self.slot})
         self.llr = model.drain(self.slot)
         self.store = self.slot.image()
 
@@ -474,6 +543,8 @@ def drain_noise_case():
 
 
 def all_cases():
+    damaged = damaged_numerators_case()
+    damaged.finish()
     return [
         size_case("size1", 101, 0, 1, (2, 4), 0, 0, 2, 0),
         size_case("size2", 102, 1, 2, (0, 4), 1, 3, 3, 0),
@@ -485,6 +556,11 @@ def all_cases():
         continue_case(),
         broken_case(),
         broken_continue_case(),
+        damaged,
+        damaged_estimate_case(),
+        harmless_hop_case(),
+        rearm_case(damaged),
+        steady_case(),
         saturate_case(),
         many_case(),
         workload_case("workload0", 111, 0, 1, 3, 0),

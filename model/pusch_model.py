@@ -311,8 +311,9 @@ def dmrs_address(symbol, p):
     return DMRS_BASE + 18 * symbol + p // 4
 
 
-def pack_header(repetitions_done, accumulators_fresh, hop_fresh):
-    return (repetitions_done & 0xFFF) | (accumulators_fresh << 12) | (hop_fresh[0] << 13) | (hop_fresh[1] << 14)
+def pack_header(repetitions_done, accumulators_fresh, hop_fresh, damaged=0):
+    return ((repetitions_done & 0xFFF) | (accumulators_fresh << 12) | (hop_fresh[0] << 13) | (hop_fresh[1] << 14)
+            | (damaged << 15))
 
 
 class Config:
@@ -357,30 +358,43 @@ class Slot:
         self.repetitions_done = header & 0xFFF
         self.accumulators_fresh = (header >> 12) & 1
         self.hop_fresh = [(header >> 13) & 1, (header >> 14) & 1]
+        self.damaged = (header >> 15) & 1
         self.state = IDLE
         self.valid = 1
         self.broken = 0
         self.stop_pending = 0
+        # ERRORS.damaged, set with the slot's own bit
+        self.damage_reported = 0
 
     def image(self):
-        header = pack_header(self.repetitions_done, self.accumulators_fresh, self.hop_fresh)
+        header = pack_header(self.repetitions_done, self.accumulators_fresh, self.hop_fresh, self.damaged)
         return [header] + self.numerator + self.estimate
 
     def status(self):
         return (self.state | (self.valid << 3) | (self.broken << 4) | (self.accumulators_fresh << 5)
                 | (self.hop_fresh[0] << 6) | (self.hop_fresh[1] << 7) | (self.stop_pending << 8)
-                | (self.repetitions_done << 16))
+                | (self.damaged << 9) | (self.repetitions_done << 16))
+
+    def arm_allowed(self, fresh):
+        if self.state != IDLE or not self.valid or not self.config.valid():
+            return False
+        if fresh:
+            return True
+        return self.repetitions_done < self.config.repetitions and not self.damaged
+
+    def drain_allowed(self):
+        return (self.state == IDLE and self.valid and self.config.valid() and not self.accumulators_fresh
+                and not self.damaged)
 
     def arm(self, fresh):
-        if self.state != IDLE or not self.valid or not self.config.valid():
-            raise ValueError("ARM refused")
-        if self.repetitions_done >= self.config.repetitions:
+        if not self.arm_allowed(fresh):
             raise ValueError("ARM refused")
         if fresh:
             self.repetitions_done = 0
             self.accumulators_fresh = 1
             self.hop_fresh = [1, 1]
             self.broken = 0
+            self.damaged = 0
         self.state = ACTIVE
 
     def subframe_done(self, hop):
@@ -391,9 +405,13 @@ class Slot:
             self.state = IDLE
             self.stop_pending = 0
 
-    def subframe_broken(self):
+    def subframe_broken(self, damaging):
+        """A broken subframe that wrote into an accumulation ends the slot's run."""
         self.broken = 1
-        if self.stop_pending:
+        if damaging:
+            self.damaged = 1
+            self.damage_reported = 1
+        if self.stop_pending or damaging:
             self.state = IDLE
             self.stop_pending = 0
 
@@ -409,6 +427,8 @@ class Subframe:
         self.numerator_shift = numerator_shift(slot.config.repetitions)
         self.numerator_group = {}
         self.denominator_group = {}
+        # a word written that holds an accumulation
+        self.damaging = False
 
     def take(self, symbol, subcarrier, data):
         config = self.slot.config
@@ -432,6 +452,8 @@ class Subframe:
                 else:
                     updated.append(filter_second(old[a], ls, k, self.hop_fresh))
             estimate[address] = word_from_complex(updated)
+            if not self.hop_fresh:
+                self.damaging = True
             return
 
         data_symbol = symbol - 2
@@ -452,6 +474,8 @@ class Subframe:
                 word = set_lane(word, lane, lane_from_complex(
                     accumulate_numerator(old, c, self.accumulators_fresh)))
             numerator[word_address] = word
+            if not self.accumulators_fresh:
+                self.damaging = True
         if data_symbol == 0 and len(self.denominator_group) == 4:
             word_address = denominator_address(p)
             word = numerator[word_address]
@@ -459,6 +483,8 @@ class Subframe:
                 word = set_lane(word, lane, accumulate_denominator(
                     word_lane(word, lane), q, self.accumulators_fresh))
             numerator[word_address] = word
+            if not self.accumulators_fresh:
+                self.damaging = True
         self.numerator_group = {}
         self.denominator_group = {}
 
@@ -477,7 +503,7 @@ class InputPath:
 
     def close_broken(self):
         if self.open is not None:
-            self.open.slot.subframe_broken()
+            self.open.slot.subframe_broken(self.open.damaging)
         self.open = None
         self.next_index = None
 

@@ -256,5 +256,98 @@ class SlotBehaviour(unittest.TestCase):
         self.assertEqual(case.path.dropped, model.SUBFRAME_BEATS)
 
 
+class Damage(unittest.TestCase):
+
+    def test_cut_in_numerators_damages(self):
+        case = gen_cases.damaged_numerators_case()
+        slot = case.slot
+        self.assertEqual((slot.damaged, slot.broken, slot.state), (1, 1, model.IDLE))
+        self.assertEqual(slot.damage_reported, 1)
+        self.assertEqual(slot.repetitions_done, 1)
+        self.assertEqual(case.path.dropped, model.SUBFRAME_BEATS)
+        self.assertFalse(slot.drain_allowed())
+        self.assertFalse(slot.arm_allowed(False))
+        self.assertTrue(slot.arm_allowed(True))
+        self.assertEqual(slot.status() >> 9 & 1, 1)
+
+        # the stored header carries the damage into the next load
+        image = slot.image()
+        self.assertEqual(image[0] >> 15 & 1, 1)
+        again = model.Slot(slot.number, slot.config, image)
+        self.assertEqual(again.damaged, 1)
+        self.assertFalse(again.arm_allowed(False))
+        again.arm(True)
+        self.assertEqual((again.damaged, again.broken, again.state), (0, 0, model.ACTIVE))
+
+    def test_cut_in_old_estimates_damages(self):
+        case = gen_cases.damaged_estimate_case()
+        self.assertEqual((case.slot.damaged, case.slot.state), (1, model.IDLE))
+        self.assertEqual(case.path.dropped, model.SUBFRAME_BEATS)
+
+    def test_cuts_in_fresh_words_are_harmless(self):
+        case = gen_cases.harmless_hop_case()
+        self.assertEqual((case.slot.damaged, case.slot.broken), (0, 1))
+        self.assertEqual(case.slot.repetitions_done, 3)
+        self.assertEqual(case.path.dropped, 0)
+        case = gen_cases.broken_case()
+        self.assertEqual((case.slot.damaged, case.slot.broken), (0, 1))
+        self.assertEqual(case.slot.repetitions_done, 2)
+
+    def test_cut_before_the_allocation_is_harmless(self):
+        case = gen_cases.Case("early", 11, 0, gen_cases.config(2, (3, 0), 0, 0, 3), 5000, 0.1)
+        case.start(fresh=False, history=(0,))
+        case.truncated(0, 0, 30)
+        case.clean(0)
+        self.assertEqual((case.slot.damaged, case.slot.broken), (0, 1))
+        self.assertEqual(case.slot.repetitions_done, 2)
+
+
+class Denominator(unittest.TestCase):
+
+    def test_steady_channel_over_32_repetitions(self):
+        case = gen_cases.steady_case()
+        case.finish()
+        slot = case.slot
+        self.assertEqual(slot.repetitions_done, 32)
+        full = (1 << 32) - 1
+        for p in range(case.config.size):
+            estimates = model.complex_from_word(slot.estimate[model.estimate_address(1, p)])
+            self.assertTrue(all(abs(h[0] - 8192) < 256 and abs(h[1] - 8192) < 256 for h in estimates), estimates)
+            denominator = model.word_lane(slot.numerator[model.denominator_address(p)], p % 4)
+            self.assertLess(denominator, full, p)
+            self.assertGreater(denominator, 1 << 27, p)
+
+        # without the numerator shift the eighth repetition would reach 2^32
+        d = 4 * 2 * 8192 * 8192
+        total = 0
+        for count in range(8):
+            total = model.accumulate_denominator(total, model.satu(d, 32), count == 0)
+        self.assertEqual(total, full)
+
+        # hard decisions of the LLRs against the sent bits
+        errors, count, _ = gen_cases.bit_errors(case.scenario, case.llr)
+        self.assertEqual(count, 12 * case.config.size * 4)
+        self.assertEqual(errors, 0)
+
+    def test_full_scale_estimates_clip_one_step(self):
+        estimates = [(-32768, -32768)] * 4
+        _, d = model.combine(estimates, [(1, 1)] * 4)
+        self.assertEqual(d, 1 << 33)
+        repetitions = {1, 2, 3, 4095}
+        for e in range(1, 12):
+            repetitions |= {(1 << e) - 1, 1 << e, (1 << e) + 1}
+        worst = 0
+        for count in sorted(repetitions):
+            nshift = model.numerator_shift(count)
+            q = model.denominator_contribution(d, nshift)
+            total = 0
+            for n in range(count):
+                total = model.accumulate_denominator(total, q, n == 0)
+            ideal = count * d / 2 ** (1 + nshift)
+            self.assertLessEqual(ideal - total, 1, count)
+            worst = max(worst, ideal - total)
+        self.assertEqual(worst, 1)
+
+
 if __name__ == "__main__":
     unittest.main()
