@@ -284,6 +284,10 @@ Transition          First cycle not busy
 ACTIVE to IDLE      the cycle after the last numerator or estimate write of the final subframe
                     is in the memory: 22 cycles after its last element beat is taken when
                     the allocation ends at subcarrier 71, else 7 cycles after it
+ACTIVE to IDLE      the later of 7 cycles after the beat that breaks the subframe is taken,
+after a damaging    22 cycles after the subframe's last data beat inside the allocation is
+break               taken, and 17 cycles after its last DMRS beat inside the allocation
+                    issues (see Element stream)
 DRAINING to IDLE    the cycle after the last LLR beat is on the port, E + 3 + 11 x M + 181
 LOAD                the cycle after the write of beat 414 is in the memory, E + 419 when the
                     neighbour sends without gaps

@@ -324,6 +324,8 @@ Signal               Direction     Meaning
 ``sf_open``          from input    pulse: a subframe for ``sf_slot`` opened and is taken
 ``sf_done``          from input    pulse: the subframe of ``sf_slot`` is complete
 ``sf_broken``        from input    pulse: the subframe of ``sf_slot`` was cut short
+``sf_damaged``       from input    with ``sf_broken``: the subframe wrote a word that holds an
+                                   accumulation
 ``sf_slot``          from input    slot of the pulse
 ``ip_busy[s]``       from input    accesses of slot s are still in flight
 ``stream_error``     from input    pulse: one stream error
@@ -340,7 +342,11 @@ Signal               Direction     Meaning
 
 The input path takes ``slot_fresh`` of its slot when a subframe opens and holds
 it for that subframe. ``cfg_regs`` changes the fresh bits and the repetition
-count only on ``sf_done``.
+count only on ``sf_done``. The input path also notes whether the subframe has
+issued a DMRS beat inside the allocation (an estimate write) or the fourth
+position of a numerator group (a numerator write), and raises ``sf_damaged``
+with ``sf_broken`` when such a write met a fresh bit that was clear. The header
+fields of ``ctx_start`` and ``ctx_header`` include the damaged bit.
 
 Clocks, resets and test
 -----------------------

@@ -29,6 +29,7 @@ module cfg_regs (
   input  logic             sf_open,
   input  logic             sf_done,
   input  logic             sf_broken,
+  input  logic             sf_damaged,
   input  logic [1:0]       sf_slot,
   input  logic             sf_hop,
   input  logic [3:0]       ip_busy,
@@ -49,11 +50,13 @@ module cfg_regs (
   output logic [1:0]       ctx_slot,
   output logic [11:0]      ctx_hdr_reps,
   output logic [2:0]       ctx_hdr_fresh,
+  output logic             ctx_hdr_damaged,
   input  logic             ctx_done,
   input  logic             ctx_load_ok,
   input  logic             ctx_load_error,
   input  logic [11:0]      ctx_load_reps,
-  input  logic [2:0]       ctx_load_fresh
+  input  logic [2:0]       ctx_load_fresh,
+  input  logic             ctx_load_damaged
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5052_5801;
@@ -110,6 +113,7 @@ module cfg_regs (
   logic [3:0][1:0]  owner_q;
   logic [3:0]       valid_q;
   logic [3:0]       broken_q;
+  logic [3:0]       damaged_q;
   logic [3:0][2:0]  fresh_q;
   logic [3:0]       stop_q;
   logic [3:0]       final_q;
@@ -123,7 +127,7 @@ module cfg_regs (
   logic [1:0]       open_hop_copy;
 
   // global registers
-  logic [2:0]       errors_q;
+  logic [3:0]       errors_q;
   logic [15:0]      stream_errors_q;
   logic [15:0]      dropped_q;
 
@@ -221,7 +225,7 @@ module cfg_regs (
              & free[s]
              & valid_q[s]
              & config_valid[s]
-             & (command_fresh | (done_q[s] < reps_q[s]));
+             & (command_fresh | ((done_q[s] < reps_q[s]) & ~damaged_q[s]));
       stop_taken[s] = command_here[s]
               & (opcode == OP_STOP)
               & (state_q[s] == ACTIVE);
@@ -231,6 +235,7 @@ module cfg_regs (
                & valid_q[s]
                & config_valid[s]
                & ~fresh_q[s][0]
+               & ~damaged_q[s]
                & ~any_draining;
       context_taken[s] = command_here[s]
                  & ((opcode == OP_LOAD) | (opcode == OP_STORE) | (opcode == OP_SWAP))
@@ -249,6 +254,7 @@ module cfg_regs (
   logic [3:0] in_progress;
   logic [3:0] completed;
   logic [3:0] cut_short;
+  logic [3:0] damage;
   logic [3:0] reaches_count;
   logic [3:0] leave;
   logic [3:0] released;
@@ -259,6 +265,7 @@ module cfg_regs (
       in_progress[s] = open_q & (open_slot_q == 2'(s));
       completed[s] = sf_done & in_progress[s];
       cut_short[s] = sf_broken & in_progress[s];
+      damage[s] = sf_damaged & in_progress[s];
       reaches_count[s] = (done_q[s] + 12'd1) == reps_q[s];
       // A subframe that the input path checked while take was still high reports its
       // open a cycle later, so a slot waits until take has been low for a cycle.
@@ -297,6 +304,7 @@ module cfg_regs (
       owner_q <= '0;
       valid_q <= '0;
       broken_q <= '0;
+      damaged_q <= '0;
       fresh_q <= '0;
       stop_q <= '0;
       final_q <= '0;
@@ -315,6 +323,7 @@ module cfg_regs (
             done_q[s] <= '0;
             fresh_q[s] <= 3'b111;
             broken_q[s] <= 1'b0;
+            damaged_q[s] <= 1'b0;
           end
         end
         if (stop_taken[s]) begin
@@ -350,6 +359,12 @@ module cfg_regs (
         if (cut_short[s]) begin
           broken_q[s] <= 1'b1;
         end
+        // a damaging break ends the slot as a final subframe does
+        if (damage[s]) begin
+          damaged_q[s] <= 1'b1;
+          final_q[s] <= 1'b1;
+          take_q[s] <= 1'b0;
+        end
         if (leave[s]) begin
           state_q[s] <= IDLE;
           busy_q[s] <= 1'b1;
@@ -376,6 +391,7 @@ module cfg_regs (
             done_q[s] <= ctx_load_reps;
             fresh_q[s] <= ctx_load_fresh;
             broken_q[s] <= 1'b0;
+            damaged_q[s] <= ctx_load_damaged;
           end
         end
       end
@@ -418,6 +434,7 @@ module cfg_regs (
       errors_q[0] <= (errors_q[0] & ~(errors_write & wdata_held[0])) | refused;
       errors_q[1] <= (errors_q[1] & ~(errors_write & wdata_held[1])) | ctx_load_error;
       errors_q[2] <= (errors_q[2] & ~(errors_write & wdata_held[2])) | stream_error;
+      errors_q[3] <= (errors_q[3] & ~(errors_write & wdata_held[3])) | (|damage);
     end
   end
 
@@ -450,7 +467,7 @@ module cfg_regs (
     states_value = '0;
     for (int s = 0; s < 4; s++) begin
       states_value[4 * s +: 3] = {busy_q[s], state_q[s]};
-      status_value[s] = {4'd0, done_q[s], 7'd0, stop_q[s], fresh_q[s][2], fresh_q[s][1],
+      status_value[s] = {4'd0, done_q[s], 6'd0, damaged_q[s], stop_q[s], fresh_q[s][2], fresh_q[s][1],
                          fresh_q[s][0], broken_q[s], valid_q[s], busy_q[s], state_q[s]};
     end
   end
@@ -460,7 +477,7 @@ module cfg_regs (
     if (global_space) begin
       case (addr_held[7:0])
         8'h00: read_value = ID_VALUE;
-        8'h08: read_value = {29'd0, errors_q};
+        8'h08: read_value = {28'd0, errors_q};
         8'h0C: read_value = {16'd0, stream_errors_q};
         8'h10: read_value = {16'd0, dropped_q};
         8'h14: read_value = states_value;
@@ -552,6 +569,7 @@ module cfg_regs (
       ctx_slot <= command_slot;
       ctx_hdr_reps <= done_q[command_slot];
       ctx_hdr_fresh <= fresh_q[command_slot];
+      ctx_hdr_damaged <= damaged_q[command_slot];
     end
   end
 

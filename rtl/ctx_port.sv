@@ -24,11 +24,13 @@ module ctx_port (
   input  logic [1:0]           ctx_slot,
   input  logic [11:0]          ctx_hdr_reps,
   input  logic [2:0]           ctx_hdr_fresh,
+  input  logic                 ctx_hdr_damaged,
   output logic                 ctx_done,
   output logic                 ctx_load_ok,
   output logic                 ctx_load_error,
   output logic [11:0]          ctx_load_reps,
   output logic [2:0]           ctx_load_fresh,
+  output logic                 ctx_load_damaged,
 
   output logic                 num_req,
   output logic                 num_we,
@@ -236,6 +238,7 @@ module ctx_port (
     if (beat_fits & header_index) begin
       ctx_load_reps <= head_data[11:0];
       ctx_load_fresh <= head_data[14:12];
+      ctx_load_damaged <= head_data[15];
     end
   end
 
@@ -331,7 +334,7 @@ module ctx_port (
   logic [127:0] header_word;
   logic [127:0] fifo_wdata;
 
-  assign header_word = {113'd0, ctx_hdr_fresh, ctx_hdr_reps};
+  assign header_word = {112'd0, ctx_hdr_damaged, ctx_hdr_fresh, ctx_hdr_reps};
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin

@@ -31,6 +31,7 @@ module elem_align #(
   output logic                  sf_open,
   output logic                  sf_done,
   output logic                  sf_broken,
+  output logic                  sf_damaged,
   output logic [1:0]            sf_slot,
   output logic                  sf_hop,
   output logic                  stream_error,
@@ -186,6 +187,8 @@ module elem_align #(
   logic [2:0]   nprb_q;
   logic [6:0]   window_low;
   logic [7:0]   window_high;
+  logic         wrote_estimate;
+  logic         wrote_numerator;
 
   assign malformed = (head_tag[15:14] != 2'd0) || (head_subcarrier > 7'd71) || (head_symbol > 4'd13);
   assign opener = !malformed && (head_symbol == 4'd0) && (head_subcarrier == 7'd0);
@@ -368,6 +371,7 @@ module elem_align #(
       sf_open <= 1'b0;
       sf_done <= 1'b0;
       sf_broken <= 1'b0;
+      sf_damaged <= 1'b0;
       sf_slot <= 2'd0;
       sf_hop <= 1'b0;
       stream_error <= 1'b0;
@@ -376,6 +380,8 @@ module elem_align #(
       sf_open <= act_open;
       sf_done <= act_keep && head_last;
       sf_broken <= (act_error || act_break) && sf_taken;
+      sf_damaged <= (act_error || act_break) && sf_taken &&
+                    ((wrote_estimate && !fresh_hop_q) || (wrote_numerator && !fresh_acc_q));
       sf_slot <= act_open ? head_slot : sf_slot_q;
       sf_hop <= act_open ? head_hop : sf_hop_q;
       stream_error <= act_error;
@@ -419,6 +425,25 @@ module elem_align #(
       out_lane <= lane_q;
       for (int g = 0; g < LANE_GROUPS; g++) begin
         out_data[16 * g +: 16] <= head_data[32'(lane_copy[g]) * LANE_WIDTH + 16 * g +: 16];
+      end
+    end
+  end
+
+  // writes of the subframe so far
+  // An estimate word is written for every DMRS beat in the window, a numerator
+  // word only once the fourth position of its group issues.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wrote_estimate <= 1'b0;
+      wrote_numerator <= 1'b0;
+    end else if (act_open) begin
+      wrote_estimate <= in_window;
+      wrote_numerator <= 1'b0;
+    end else if (issue && in_window) begin
+      if (head_dmrs) begin
+        wrote_estimate <= 1'b1;
+      end else if (head_subcarrier[1:0] == 2'd3) begin
+        wrote_numerator <= 1'b1;
       end
     end
   end

@@ -110,6 +110,7 @@ module pusch_rx #(
   logic                  sf_open;
   logic                  sf_done;
   logic                  sf_broken;
+  logic                  sf_damaged;
   logic [1:0]            sf_slot;
   logic                  sf_hop;
   logic [3:0]            ip_busy;
@@ -130,11 +131,13 @@ module pusch_rx #(
   logic [1:0]            ctx_slot;
   logic [11:0]           ctx_hdr_reps;
   logic [2:0]            ctx_hdr_fresh;
+  logic                  ctx_hdr_damaged;
   logic                  ctx_done;
   logic                  ctx_load_ok;
   logic                  ctx_load_error;
   logic [11:0]           ctx_load_reps;
   logic [2:0]            ctx_load_fresh;
+  logic                  ctx_load_damaged;
 
   // register handshake between the clock domains
   logic                  cfg_req_held;
@@ -182,6 +185,7 @@ module pusch_rx #(
     .sf_open         (sf_open),
     .sf_done         (sf_done),
     .sf_broken       (sf_broken),
+    .sf_damaged      (sf_damaged),
     .sf_slot         (sf_slot),
     .sf_hop          (sf_hop),
     .ip_busy         (ip_busy),
@@ -200,11 +204,13 @@ module pusch_rx #(
     .ctx_slot        (ctx_slot),
     .ctx_hdr_reps    (ctx_hdr_reps),
     .ctx_hdr_fresh   (ctx_hdr_fresh),
+    .ctx_hdr_damaged (ctx_hdr_damaged),
     .ctx_done        (ctx_done),
     .ctx_load_ok     (ctx_load_ok),
     .ctx_load_error  (ctx_load_error),
     .ctx_load_reps   (ctx_load_reps),
-    .ctx_load_fresh  (ctx_load_fresh)
+    .ctx_load_fresh  (ctx_load_fresh),
+    .ctx_load_damaged (ctx_load_damaged)
   );
 
   // input path
@@ -242,6 +248,7 @@ module pusch_rx #(
     .sf_open         (sf_open),
     .sf_done         (sf_done),
     .sf_broken       (sf_broken),
+    .sf_damaged      (sf_damaged),
     .sf_slot         (sf_slot),
     .sf_hop          (sf_hop),
     .stream_error    (stream_error),
@@ -373,11 +380,13 @@ module pusch_rx #(
     .ctx_slot        (ctx_slot),
     .ctx_hdr_reps    (ctx_hdr_reps),
     .ctx_hdr_fresh   (ctx_hdr_fresh),
+    .ctx_hdr_damaged (ctx_hdr_damaged),
     .ctx_done        (ctx_done),
     .ctx_load_ok     (ctx_load_ok),
     .ctx_load_error  (ctx_load_error),
     .ctx_load_reps   (ctx_load_reps),
     .ctx_load_fresh  (ctx_load_fresh),
+    .ctx_load_damaged (ctx_load_damaged),
     .num_req         (cx_num_req),
     .num_we          (cx_num_we),
     .num_slot        (cx_num_slot),
