@@ -3,7 +3,7 @@
 
 module case_data;
 
-  localparam int MOST_BEATS = 8192;
+  localparam int MOST_BEATS = 33000;
 
   // Words of params.hex that the reader uses
   localparam int P_SLOT = 0;

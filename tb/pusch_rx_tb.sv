@@ -33,6 +33,7 @@ module pusch_rx_tb;
   localparam logic [31:0] E_REFUSED = 32'h1;
   localparam logic [31:0] E_LOAD = 32'h2;
   localparam logic [31:0] E_STREAM = 32'h4;
+  localparam logic [31:0] E_DAMAGED = 32'h8;
 
   // Words of a case's params.hex
   localparam int P_CONFIG = 1;
@@ -45,6 +46,9 @@ module pusch_rx_tb;
   localparam int P_LLR_BEATS = 8;
   localparam int P_M = 9;
   localparam int P_STATUS = 10;
+  localparam int P_DROPPED = 12;
+  localparam int P_STREAM_ERRORS = 13;
+  localparam int P_ERRORS = 14;
 
   localparam int IMAGE_BEATS = 415;
   localparam int SUBFRAME_BEATS = 1008;
@@ -325,11 +329,11 @@ module pusch_rx_tb;
     logic [31:0] value;
 
     reg_read(A_ERRORS, value);
-    if (value[2:0] !== expected[2:0]) begin
+    if (value[3:0] !== expected[3:0]) begin
       fail($sformatf("%s: ERRORS reads %h, %h expected", what, value, expected));
     end
-    if (value[2:0] != 0) begin
-      reg_write(A_ERRORS, {29'd0, value[2:0]});
+    if (value[3:0] != 0) begin
+      reg_write(A_ERRORS, {28'd0, value[3:0]});
     end
   endtask
 
@@ -339,11 +343,11 @@ module pusch_rx_tb;
   endfunction
 
   // A random image whose header has the given progress and random unused bits
-  function automatic image_t random_image(input logic [14:0] header);
+  function automatic image_t random_image(input logic [15:0] header);
     image_t image;
 
     image[0] = {$urandom(), $urandom(), $urandom(), $urandom()};
-    image[0][14:0] = header;
+    image[0][15:0] = header;
     for (int i = 1; i < IMAGE_BEATS; i++) begin
       image[i] = random_word();
     end
@@ -355,7 +359,7 @@ module pusch_rx_tb;
     image_t result;
 
     result = image;
-    result[0] = {113'd0, image[0][14:0]};
+    result[0] = {112'd0, image[0][15:0]};
     return result;
   endfunction
 
@@ -422,8 +426,9 @@ module pusch_rx_tb;
     wait_load_taken(IMAGE_BEATS * 8 + 200, what);
     wait_idle(slot, 200, what);
     slot_status(slot, status);
-    if (status[3] !== 1'b1 || status[7:5] !== image[0][14:12] || status[27:16] !== image[0][11:0]) begin
-      fail($sformatf("%s: STATUS %h after loading header %h", what, status, image[0][14:0]));
+    if (status[3] !== 1'b1 || status[7:5] !== image[0][14:12] || status[9] !== image[0][15]
+        || status[27:16] !== image[0][11:0]) begin
+      fail($sformatf("%s: STATUS %h after loading header %h", what, status, image[0][15:0]));
     end
   endtask
 
@@ -458,8 +463,9 @@ module pusch_rx_tb;
     wait_idle(slot, 200, what);
     compare_store(expected, what);
     slot_status(slot, status);
-    if (status[3] !== 1'b1 || status[7:5] !== image[0][14:12] || status[27:16] !== image[0][11:0]) begin
-      fail($sformatf("%s: STATUS %h after swapping in header %h", what, status, image[0][14:0]));
+    if (status[3] !== 1'b1 || status[7:5] !== image[0][14:12] || status[9] !== image[0][15]
+        || status[27:16] !== image[0][11:0]) begin
+      fail($sformatf("%s: STATUS %h after swapping in header %h", what, status, image[0][15:0]));
     end
   endtask
 
@@ -677,22 +683,60 @@ module pusch_rx_tb;
     end
   endtask
 
-  // Once the slot's subframes are in: STATUS, then DRAIN against llr.hex, then STORE against store.hex
+  // A command that must be refused, checked on ERRORS.refused alone so that other
+  // error bits of the case stay for its own check
+  task automatic expect_refused_alone(input int op, input int slot, input bit fresh, input string what);
+    longint exec;
+    logic [31:0] status_before;
+    logic [31:0] value;
+
+    reg_write(A_ERRORS, E_REFUSED);
+    slot_status(slot, status_before);
+    command(op, slot, fresh, exec);
+    reg_read(A_ERRORS, value);
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("%s: accepted, refusal expected", what));
+    end
+    reg_write(A_ERRORS, E_REFUSED);
+    slot_status(slot, value);
+    if ((value & 32'h0fff_03ff) !== (status_before & 32'h0fff_03ff)) begin
+      fail($sformatf("%s: STATUS went from %h to %h", what, status_before, value));
+    end
+  endtask
+
+  // Once the slot's subframes are in: STATUS, then DRAIN against llr.hex, then STORE
+  // against store.hex. A case without LLR beats has a damaged image: DRAIN and ARM
+  // without fresh must be refused.
   task automatic case_check(input int slot, input string name, input int most_cycles, output int latency);
     image_t image;
     logic [31:0] status;
 
     wait_idle(slot, most_cycles, name);
     slot_status(slot, status);
-    if ((status & 32'h0fff_01ff) !== case_param(slot, P_STATUS)) begin
+    if ((status & 32'h0fff_03ff) !== case_param(slot, P_STATUS)) begin
       fail($sformatf("%s: STATUS %h, %h expected", name, status, case_param(slot, P_STATUS)));
     end
-    for (int i = 0; i < int'(case_param(slot, P_LLR_BEATS)); i++) begin
-      u_llr.expected.push_back(case_llr(slot, i));
+    if (case_param(slot, P_LLR_BEATS) == 0) begin
+      expect_refused_alone(OP_DRAIN, slot, 1'b0, {name, ": DRAIN of a damaged image"});
+      expect_refused_alone(OP_ARM, slot, 1'b0, {name, ": ARM without fresh of a damaged image"});
+      latency = LATENCY;
+    end else begin
+      for (int i = 0; i < int'(case_param(slot, P_LLR_BEATS)); i++) begin
+        u_llr.expected.push_back(case_llr(slot, i));
+      end
+      drain_slot(slot, case_m(slot), case_qam16(slot), 1'b1, name, latency);
     end
-    drain_slot(slot, case_m(slot), case_qam16(slot), 1'b1, name, latency);
     case_result(slot, image);
     store_image(slot, image, 100, name);
+  endtask
+
+  // The counters and error bits that a case run alone leaves, cleared after the check
+  task automatic expect_case_counters(input int slot, input string name);
+    expect_reg(A_STREAM_ERRORS, case_param(slot, P_STREAM_ERRORS), 32'hffff, name);
+    expect_reg(A_DROPPED, case_param(slot, P_DROPPED), 32'hffff, name);
+    expect_errors(case_param(slot, P_ERRORS), name);
+    reg_write(A_STREAM_ERRORS, 0);
+    reg_write(A_DROPPED, 0);
   endtask
 
   // A whole case on one slot
@@ -769,8 +813,10 @@ module pusch_rx_tb;
     case_check(0, "continue", 400, latency);
     case_check(1, "saturate", 400, latency);
 
-    // A repetition count of 40, continued from a header at 39
+    // A repetition count of 40, continued from a header at 39, and 32 repetitions
+    // of a steady channel whose denominators would saturate without the shift
     run_case(3, "reps_many", latency);
+    run_case(2, "steady_reps", latency);
     expect_errors(0, "hopping");
     expect_reg(A_STREAM_ERRORS, 0, 32'hffff, "hopping");
     expect_reg(A_DROPPED, 0, 32'hffff, "hopping");
@@ -832,30 +878,121 @@ module pusch_rx_tb;
     end
   endtask
 
+  // A cut in data symbol 6 of a slot whose accumulators hold earlier repetitions.
+  // The cut damages the image: the slot stops at once, drops the closing subframe,
+  // refuses DRAIN and ARM without fresh, and keeps the damage through STORE and
+  // LOAD until ARM with fresh, after which a clean run drains bit-exact.
+  task automatic test_damaged_numerators();
+    image_t image;
+    image_t stored;
+    int latency;
+    int cut_beats;
+    int most;
+    longint exec;
+    longint opened;
+    longint free_cycle;
+    logic [31:0] status;
+
+    case_setup(2, "damaged_numerators", 0);
+    slot_status(2, status);
+    if (status[1:0] !== 2'(ACTIVE) || status[9] !== 1'b0 || status[5] !== 1'b0) begin
+      fail($sformatf("damaged numerators: STATUS %h before the cut, ACTIVE with old accumulators expected", status));
+    end
+    cut_beats = case_start(2, 1);
+    u_elem.open_cycles.delete();
+    case_push(2, 0, 2);
+
+    // IDLE and not busy soon after the closing subframe opens, as after a final subframe
+    while (u_elem.open_cycles.size() < 2) begin
+      step(1);
+    end
+    opened = u_elem.open_cycles[1];
+    most = ACTIVE_FREE_EDGE + 40;
+    free_cycle = 0;
+    while (free_cycle == 0) begin
+      slot_status(2, status);
+      if (status[2:0] === 3'b000) begin
+        free_cycle = u_cfg.exec_cycle;
+      end else if (cycle - opened > most + 200) begin
+        fatal($sformatf("damaged numerators: STATUS %h long after the cut", status));
+      end
+    end
+    if (free_cycle - opened > most) begin
+      fail($sformatf("damaged numerators: slot free %0d cycles after the closing subframe opened", free_cycle - opened));
+    end
+    if (status[9] !== 1'b1 || status[4] !== 1'b1) begin
+      fail($sformatf("damaged numerators: STATUS %h after the cut, broken and damaged expected", status));
+    end
+    wait_stream(SUBFRAME_BEATS * 3 + 100, "damaged numerators");
+    step(20);
+    expect_case_counters(2, "damaged numerators");
+    if (case_param(2, P_DROPPED) != SUBFRAME_BEATS || cut_beats != 8 * 72 + 30) begin
+      fail("damaged numerators: the case is not a cut in data symbol 6 closed by a dropped subframe");
+    end
+
+    // Refused, stored with the damaged bit, loaded again still damaged
+    case_check(2, "damaged numerators", 400, latency);
+    case_result(2, stored);
+    if (stored[0][15] !== 1'b1) begin
+      fail("damaged numerators: store.hex has no damaged bit in its header");
+    end
+    read_case(2, "rearm");
+    case_picture(2, image);
+    for (int i = 0; i < IMAGE_BEATS; i++) begin
+      if (image[i] !== stored[i]) begin
+        fail($sformatf("rearm: beat %0d of its image differs from the stored image of damaged_numerators", i));
+        break;
+      end
+    end
+    configure(2, case_param(2, P_CONFIG), case_param(2, P_REPS), case_param(2, P_NOISE), case_param(2, P_THRESHOLD));
+    load_image(2, stored, 10, "damaged image loaded again");
+    expect_refused_alone(OP_DRAIN, 2, 1'b0, "DRAIN of a damaged image loaded again");
+    expect_refused_alone(OP_ARM, 2, 1'b0, "ARM without fresh of a damaged image loaded again");
+    expect_errors(0, "damaged image loaded again");
+
+    // ARM with fresh clears the damage, and a clean run drains bit-exact
+    command(OP_ARM, 2, 1'b1, exec);
+    expect_errors(0, "ARM with fresh of a damaged image");
+    slot_status(2, status);
+    if (status[1:0] !== 2'(ACTIVE) || status[9] !== 1'b0 || status[4] !== 1'b0 || status[7:5] !== 3'b111) begin
+      fail($sformatf("ARM with fresh of a damaged image: STATUS %h", status));
+    end
+    case_push(2, 0, case_subframes(2));
+    wait_stream(case_subframes(2) * 2200 + 100, "rearm");
+    case_check(2, "rearm", 400, latency);
+    expect_case_counters(2, "rearm");
+  endtask
+
   task automatic test_broken();
     int latency;
     image_t image;
     longint exec;
+    longint base;
     logic [31:0] status;
 
+    // Harmless cuts: fresh accumulators in data symbol 2, a fresh hop after its first DMRS symbol
     run_case(1, "broken", latency);
-    expect_errors(E_STREAM, "broken");
-    expect_reg(A_STREAM_ERRORS, 1, 32'hffff, "broken");
-    reg_write(A_STREAM_ERRORS, 0);
-    run_case(2, "broken_continue", latency);
-    expect_errors(0, "broken_continue");
-    expect_reg(A_STREAM_ERRORS, 0, 32'hffff, "broken_continue");
-    expect_reg(A_DROPPED, 0, 32'hffff, "broken cases");
+    expect_case_counters(1, "broken");
+    run_case(0, "harmless_hop", latency);
+    expect_case_counters(0, "harmless_hop");
 
-    // Slot 0 takes every kind of broken subframe; slot 3 is IDLE and drops
-    image = random_image(15'h7000);
+    // Damaging cuts: numerators and estimates, an estimate alone after the first DMRS symbol
+    run_case(1, "broken_continue", latency);
+    expect_case_counters(1, "broken_continue");
+    run_case(3, "damaged_estimate", latency);
+    expect_case_counters(3, "damaged_estimate");
+    test_damaged_numerators();
+
+    // Slot 0 takes every kind of broken subframe; slot 3 is IDLE and drops.
+    // The errors come while everything is fresh, and the later cuts write
+    // nothing that holds an accumulation, so none damages the image.
+    image = random_image(16'h7000);
     configure(0, config_word(2, 1, 3, 0, 2, 0), 100, 0, 0);
     load_image(0, image, 0, "broken stream");
     command(OP_ARM, 0, 1, exec);
 
-    // truncated after symbol 9 by the next subframe, which completes
+    // truncated after symbol 9 by the next subframe
     push_beats(0, 0, 0, 720);
-    push_beats(0, 1, 0, SUBFRAME_BEATS);
     // subcarrier 72 in symbol 3, and the rest of the subframe discarded without a count
     push_beats(0, 0, 0, 216 + 10);
     u_elem.push({2'b00, 1'b0, 2'd0, 4'd3, 7'd72}, random_word());
@@ -878,8 +1015,14 @@ module pusch_rx_tb;
     u_elem.push({2'b10, 1'b1, 2'd0, 4'd0, 7'd50}, random_word());
     // a whole subframe for IDLE slot 3, counted as dropped
     push_beats(3, 0, 0, SUBFRAME_BEATS);
-    // a complete subframe
+    // a complete subframe on hop 0
     push_beats(0, 0, 0, SUBFRAME_BEATS);
+    // hop 1, still fresh, cut in its second DMRS symbol
+    push_beats(0, 1, 0, 72 + 40);
+    // hop 0, not fresh, cut before its allocation starts at subcarrier 12
+    push_beats(0, 0, 0, 10);
+    // a complete subframe on hop 1
+    push_beats(0, 1, 0, SUBFRAME_BEATS);
     // beats while no subframe is open, discarded without a count
     push_beats(0, 0, 300, 40);
     wait_stream(u_elem.pending() * 3 + 100, "broken stream");
@@ -889,8 +1032,10 @@ module pusch_rx_tb;
     expect_reg(A_DROPPED, SUBFRAME_BEATS, 32'hffff, "broken stream");
     expect_errors(E_STREAM, "broken stream");
     slot_status(0, status);
-    if (status[1:0] !== 2'(ACTIVE) || status[4] !== 1'b1 || status[27:16] !== 12'd2 || status[7:5] !== 3'b000) begin
-      fail($sformatf("broken stream: STATUS %h, ACTIVE, broken, both hops used and 2 repetitions expected", status));
+    if (status[1:0] !== 2'(ACTIVE) || status[4] !== 1'b1 || status[9] !== 1'b0 || status[27:16] !== 12'd2
+        || status[7:5] !== 3'b000) begin
+      fail($sformatf("broken stream: STATUS %h, ACTIVE, broken, not damaged, both hops used and 2 repetitions expected",
+                     status));
     end
 
     // STOP with no subframe in progress ends at once
@@ -906,9 +1051,10 @@ module pusch_rx_tb;
 
     // STOP during a subframe ends after it, and a subframe broken by an error ends it too
     command(OP_ARM, 0, 1, exec);
+    base = u_elem.taken;
     push_beats(0, 0, 0, 600);
     u_elem.push({2'b01, 1'b0, 2'd0, 4'd8, 7'd24}, random_word());
-    while (u_elem.taken < 100) begin
+    while (u_elem.taken < base + 100) begin
       step(1);
     end
     command(OP_STOP, 0, 0, exec);
@@ -919,7 +1065,8 @@ module pusch_rx_tb;
     wait_stream(3000, "stop");
     wait_idle(0, 400, "stop");
     slot_status(0, status);
-    if (status[4] !== 1'b1 || status[27:16] !== 12'd0 || status[8] !== 1'b0 || status[7:5] !== 3'b111) begin
+    if (status[4] !== 1'b1 || status[27:16] !== 12'd0 || status[8] !== 1'b0 || status[7:5] !== 3'b111
+        || status[9] !== 1'b0) begin
       fail($sformatf("stop: STATUS %h, broken, fresh and no repetition expected", status));
     end
     expect_errors(E_STREAM, "stop");
@@ -946,7 +1093,7 @@ module pusch_rx_tb;
     logic [31:0] status;
 
     expect_reg(A_STATES, 0, 32'hffff, what);
-    expect_reg(A_ERRORS, 0, 32'h7, what);
+    expect_reg(A_ERRORS, 0, 32'hf, what);
     expect_reg(A_STREAM_ERRORS, 0, 32'hffff, what);
     expect_reg(A_DROPPED, 0, 32'hffff, what);
     for (int slot = 0; slot < 4; slot++) begin
@@ -971,9 +1118,9 @@ module pusch_rx_tb;
     case_setup(0, "size3", 20);
     case_push(0, 0, case_subframes(0));
 
-    first = random_image(15'($urandom()));
-    second = random_image(15'($urandom()));
-    third = random_image(15'($urandom()));
+    first = random_image(16'($urandom()));
+    second = random_image(16'($urandom()));
+    third = random_image(16'($urandom()));
     load_image(1, first, 30, "load with gaps");
     store_image(1, stored_form(first), 50, "store with random ready");
     load_image(2, second, 0, "load for swap");
@@ -1087,7 +1234,7 @@ module pusch_rx_tb;
     run_case(0, "size1", latency);
 
     // Core reset after ARM executed and before the request falls: ARM must not run again
-    image = random_image(15'h0000);
+    image = random_image(16'h0000);
     configure(2, config_word(3, 0, 3, 1, 1, 2), 4, 100, 200);
     load_image(2, image, 0, "image for ARM");
     u_cfg.request(1'b1, A_COMMAND, command_word(OP_ARM, 2, 1), 0, value);
@@ -1114,14 +1261,14 @@ module pusch_rx_tb;
     join
     expect_reg(A_STATES, 32'h0000_0030, 32'hffff, "LOAD raised during a core reset");
     expect_errors(0, "LOAD raised during a core reset");
-    image = random_image(15'($urandom()));
+    image = random_image(16'($urandom()));
     push_image(image);
     wait_load_taken(1000, "LOAD raised during a core reset");
     wait_idle(1, 200, "LOAD raised during a core reset");
     store_image(1, stored_form(image), 100, "LOAD raised during a core reset");
 
     // Core reset in the middle of a drain; a DRAIN in the first cycle after it is refused
-    image = random_image(15'h0000);
+    image = random_image(16'h0000);
     configure(3, config_word(6, 0, 0, 1, 3, 4), 2, 5000, 3000);
     load_image(3, image, 0, "image for a drain");
     u_llr.compare = 0;
@@ -1251,7 +1398,7 @@ module pusch_rx_tb;
     expect_errors(E_REFUSED, what);
     if (same_state) begin
       slot_status(slot, status_after);
-      if ((status_after & 32'h0fff_01fb) !== (status_before & 32'h0fff_01fb)) begin
+      if ((status_after & 32'h0fff_03fb) !== (status_before & 32'h0fff_03fb)) begin
         fail($sformatf("%s: STATUS went from %h to %h", what, status_before, status_after));
       end
     end
@@ -1305,9 +1452,9 @@ module pusch_rx_tb;
     // ERRORS clears only the bits written with one
     reg_write(A_COMMAND, command_word(7, 0, 0));
     reg_write(A_ERRORS, 32'h6);
-    expect_reg(A_ERRORS, E_REFUSED, 32'h7, "ERRORS written with zero in its set bit");
+    expect_reg(A_ERRORS, E_REFUSED, 32'hf, "ERRORS written with zero in its set bit");
     reg_write(A_ERRORS, 32'h1);
-    expect_reg(A_ERRORS, 0, 32'h7, "ERRORS cleared");
+    expect_reg(A_ERRORS, 0, 32'hf, "ERRORS cleared");
   endtask
 
   // Refusals of the command table, one row each: the command, its slot, and what it checks
@@ -1361,14 +1508,14 @@ module pusch_rx_tb;
     expect_writes_refused(0, "configuration write in CONTEXT");
     reg_write(slot_reg(1, R_NOISE), 77);
     expect_errors(0, "NOISE write of an IDLE slot");
-    image = random_image(15'h7000);
+    image = random_image(16'h7000);
     push_image(image);
     wait_load_taken(1000, "LOAD");
     wait_idle(0, 200, "LOAD");
 
     // Configurations that are not valid, written to slot 0 before ARM and to slot 3 before DRAIN
     configure(3, config_word(1, 2, 2, 0, 1, 0), 1, 1, 0);
-    load_image(3, random_image(15'h4002), 0, "image for a second drain");
+    load_image(3, random_image(16'h4002), 0, "image for a second drain");
     for (int i = 0; i < 10; i++) begin
       logic [31:0] config_value;
       logic [31:0] reps;
@@ -1393,11 +1540,11 @@ module pusch_rx_tb;
 
     // Repetitions done at R
     configure(2, config_word(6, 0, 0, 1, 3, 2), 3, 0, 1000);
-    image = random_image(15'h0003);
+    image = random_image(16'h0003);
     load_image(2, image, 0, "image with three repetitions done");
     expect_refused(OP_ARM, 2, 0, 1, "ARM without fresh and repetitions done at R");
     expect_accepted(OP_ARM, 2, 1, "ARM with fresh and repetitions done at R");
-    expect_reg(slot_reg(2, R_STATUS), 32'h0000_00e9, 32'h0fff_01ff, "ARM with fresh");
+    expect_reg(slot_reg(2, R_STATUS), 32'h0000_00e9, 32'h0fff_03ff, "ARM with fresh");
     expect_accepted(OP_STOP, 2, 0, "STOP with no subframe");
     wait_idle(2, 200, "STOP with no subframe");
     load_image(2, image, 0, "image with three repetitions done");
@@ -1741,7 +1888,7 @@ module pusch_rx_tb;
     u_llr.expected.delete();
     wait_idle(1, 200, "drain when free");
     slot_status(1, value);
-    if ((value & 32'h0fff_01ff) !== case_param(1, P_STATUS)) begin
+    if ((value & 32'h0fff_03ff) !== case_param(1, P_STATUS)) begin
       fail($sformatf("drain when free: STATUS %h, %h expected", value, case_param(1, P_STATUS)));
     end
     case_result(1, image);
@@ -1757,7 +1904,7 @@ module pusch_rx_tb;
     int first;
 
     configure(1, config_word(1, 0, 0, 0, 0, 0), 4095, 0, 0);
-    scenario_picture = random_image(15'h0000);
+    scenario_picture = random_image(16'h0000);
     load_image(1, scenario_picture, 0, "first cycles");
     kinds = '{S_LOAD, S_STORE, S_SWAP, S_DRAIN, S_ACTIVE};
     names = '{"LOAD", "STORE", "SWAP", "DRAIN", "ACTIVE to IDLE"};
