@@ -103,16 +103,14 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core -max [expr {0.3 * $core_period}] $resets
     set_input_delay {*}$core -min 0 $resets
 } else {
-    # The pin resets are asynchronous. Release is clocked out of the synchronizers,
-    # but assertion runs on through their clear arcs into the synchronous resets
-    # behind them, which take it at one of the following edges. Two core periods
-    # bound both, as for the crossings.
+    # The pin resets are asynchronous, and each reaches only the first stage of its
+    # synchronizers, which sample assertion and release alike (test_mode holds the
+    # bypass shut). The pin may change at any time, so its input delay is nominal,
+    # and two core periods bound the wire from the pin to each first stage.
+    set_input_delay {*}$core 0 $resets
     set_max_delay -ignore_clock_latency [expr {2.0 * $core_period}] -from $resets
-    # Assertion also drops the register port's acknowledge at once, through the
-    # clk_cfg synchronizer's clear arc. Its neighbour samples it on clk_cfg behind
-    # the port's 1.8 ns, so that path is bounded by a clk_cfg period instead.
-    set_max_delay -ignore_clock_latency $cfg_period -from $resets -to $cfg_outputs
-    # Release is synchronized, so a hold check from the pin means nothing.
+    # A synchronizer's first stage may go metastable anyway, so a hold check from
+    # the pin means nothing.
     set_false_path -hold -from $resets
 }
 if {$mode eq "implement"} {
