@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and recomputed its budgets. Each fault they could show is listed
+The plan's review, made before design work from the requirements and the plan
+alone, worked concrete cases through it and recomputed its budgets. Each fault
+that it could show is listed
 here with the fix that the specification now carries and the run that covers
 it. A run named here is a run of the top-level testbench (``+test=NAME``) or a
 stage of the flow.
@@ -119,7 +119,7 @@ stage of the flow.
      - The figure is 11M + latency, bounded at 992 in the limits.
      - bench run ``workload`` prints ``FIGURE drain_cycles``
 
-The reviewers also checked and found sound the word maps (234 and 180 of 256
+The review also checked and found sound the word maps (234 and 180 of 256
 words), the 2,052-cycle subframe at L = 2, the absence of read-after-write
 hazards within a slot, the 180-cycle latency sum at M = 72, the area and
 outline arithmetic, pin counts per edge, bus routing along the band, a clk_cfg
@@ -134,7 +134,7 @@ M4 pins could not be entered, since each needs an M4 wire in M4's own
 direction, and a two-SRAM trial routed with 632 violations turned against none
 upright. The SRAMs now stand upright in one row centred in the core's height,
 slots 0 and 1 at the west end with pins facing east and slots 2 and 3 at the
-east end with pins facing west. This change was reviewed in the same way,
+east end with pins facing west. This change had a review of the same kind,
 against the requirements and the plan alone, on the layout that it gave.
 
 .. list-table::
@@ -181,9 +181,70 @@ against the requirements and the plan alone, on the layout that it gave.
        each routed run so that growth is seen.
      - global route record
 
-The reviewers found sound the pin capacity of every edge, the rows above and
+That review found sound the pin capacity of every edge, the rows above and
 below the SRAMs (12 and 15 rows after the halos) and their taps, the memory
 read path at the slow corner with the SRAM's 10% derate, the clock latency and
 skew to the SRAM pins at both ends, and the joint of the SRAM supply stripes
-to the M5 straps. They did not check static IR drop, where 1,260 of about 1,980
+to the M5 straps. It did not check static IR drop, where 1,260 of about 1,980
 supply via stacks from M6 to M9 are missing, nor hold at the fast corner.
+
+Second review of the plan
+-------------------------
+
+A second review read the plan and the requirements and ran nothing. Each of its
+four cases held for the plan; the table gives what the design does about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The plan turns the numerator SRAMs by R90 and the estimate SRAMs by
+       R270. In a FinFET process every gate and fin runs one way, so a
+       quarter turn puts the bit cells' gates across the standard cells':
+       the macro cannot be made, although routing, DRC and LVS on its
+       abstract pass.
+     - serious
+     - Already handled by the floorplan change above: the SRAMs stand upright
+       in R0 and MY. The floorplan check now also refuses any orientation but
+       R0, R180, MX and MY.
+     - ``make check-floorplan``, and ``make check-floorplan-fails`` with a
+       quarter-turned SRAM
+   * - 17
+     - Only the numerator is scaled for the repetition count. With I = Q =
+       8192 on four antennas each repetition adds 2^29 to a 32-bit
+       denominator, which saturates at the eighth of 32, so 16QAM inner
+       levels come out four times too large and are demapped as outer ones.
+     - serious
+     - Already handled: the specification scales each denominator
+       contribution by the same shift, q = satu(rnd(D, 1 + nshift), 32), so R
+       contributions of at most 2^32 / 2^nshift sum to at most 2^32 and full
+       scale clips by one LSB.
+     - model tests of the steady channel over 32 repetitions and of full
+       scale; case ``steady_reps`` bit-exact in the bench
+   * - 18
+     - A subframe broken after data symbol 5 of a continuing slot leaves
+       numerators 6 to 11 one repetition short of the denominators, so outer
+       16QAM levels land on the threshold; a break after the first DMRS
+       symbol leaves a half-updated estimate. The slot still drains.
+     - serious
+     - A broken subframe that wrote a word of a non-fresh accumulation marks
+       the image damaged and ends ACTIVE with ``ERRORS.damaged``. DRAIN and
+       ARM without fresh are refused until ARM with fresh or a good load; the
+       context header carries the bit.
+     - bench run ``broken``; case ``broken_continue``
+   * - 19
+     - Reset assertion is asynchronous: a core reset 100 ps before an edge
+       drops ``ctx_st_valid`` and ``elem_ready`` inside the neighbour's setup
+       window, and the register port reset clears the handshake's clk_core
+       registers at an arbitrary time. Timing does not see it.
+     - serious
+     - The reset synchronizers take assertion through their two flops too,
+       and every flop and port gate of a domain takes that registered reset,
+       so each domain enters reset on one timed edge.
+     - bench run ``resets``; port edge assertions in every run
