@@ -55,6 +55,11 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset from the pins"
 
+# Registers that synthesis joins to others
+[[retimed]]
+registers = ["u_drain.u_recip.triple_6*", "u_drain.u_recip.divisor_6*"]
+reason = "the low bits of the reciprocal's divisor and of its triple follow from one another (the triple's bit 0 is the divisor's bit 0 and its bit 1 their XOR with bit 1), so synthesis keeps them in fewer registers than the RTL names"
+
 # Lockup latch of the scan chain that passes from clk_core to clk_cfg
 [[allow]]
 what = "latch"
