@@ -104,11 +104,18 @@ CHECK = CHECK_DB=$(PLACE) $(LAYOUT) scripts/check_floorplan.tcl
 check-floorplan: $(PLACE)
 	CHECK_SETTINGS=flow/settings.tcl $(CHECK)
 
-# The same check must fail on settings that break the targets.
+# The same check must fail on settings that break the targets, and on the placed
+# design with an SRAM turned by a quarter.
+TURNED := $(FLOW_DIR)/check_turned.odb
 check-floorplan-fails: $(PLACE)
 	! CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl $(CHECK) > $(FLOW_DIR)/check_bad.log 2>&1
 	grep -q "check_floorplan: FAIL" $(FLOW_DIR)/check_bad.log
 	grep "FAIL" $(FLOW_DIR)/check_bad.log
+	CHECK_DB=$(PLACE) TURNED_DB=$(TURNED) $(LAYOUT) tests/cases/floorplan_turned_sram.tcl > $(FLOW_DIR)/check_turned.log 2>&1
+	! CHECK_DB=$(TURNED) CHECK_SETTINGS=flow/settings.tcl $(LAYOUT) scripts/check_floorplan.tcl >> $(FLOW_DIR)/check_turned.log 2>&1
+	grep -q "check_floorplan: FAIL" $(FLOW_DIR)/check_turned.log
+	grep "a quarter turn" $(FLOW_DIR)/check_turned.log
+	rm -f $(TURNED)
 
 # Sign-off's early checks on the placed design
 early: $(PLACE)

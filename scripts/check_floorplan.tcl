@@ -97,6 +97,11 @@ foreach inst $macros {
         finding "$name names no slot"
         continue
     }
+    # A quarter turn would set the bit cells' gates across those of the standard
+    # cells, which the FinFET process cannot make.
+    if {[$inst getOrient] ni {R0 R180 MX MY}} {
+        finding "$name is turned [$inst getOrient], a quarter turn from the rows"
+    }
     set want [expr {$slot < 2 ? "MY" : "R0"}]
     if {[$inst getOrient] ne $want} {
         finding "$name is turned [$inst getOrient], not $want"
