@@ -33,9 +33,10 @@ CTS       := $(FLOW_DIR)/cts/$(DESIGN).odb
 SHIFT     := $(FLOW_DIR)/shift/$(DESIGN).odb
 ROUTE     := $(FLOW_DIR)/route/$(DESIGN).odb
 DETAIL    := $(FLOW_DIR)/detail/$(DESIGN).odb
+ECO       := $(FLOW_DIR)/eco/$(DESIGN).odb
 FINAL     := $(FLOW_DIR)/final/$(DESIGN).odb
 
-.PHONY: synth floorplan power scan place cts shift route detail final gds equivalence-cts equivalence-final sram-access equivalence check-floorplan check-floorplan-fails early ci signoff-quick clean-flow
+.PHONY: synth floorplan power scan place cts shift route detail eco final gds equivalence-cts equivalence-final sram-access equivalence check-floorplan check-floorplan-fails early ci signoff-quick clean-flow
 .DELETE_ON_ERROR:
 
 # Synthesis
@@ -81,8 +82,16 @@ detail: $(DETAIL)
 $(DETAIL): $(ROUTE) flow/detail.tcl $(LAYOUT_SETTINGS)
 	$(call run_layout,detail)
 
+# Timing ECO on the routed design, and the final checks and timing in the
+# sign-off modes at each corner
+ROUTED_TIMING := flow/timing.tcl $(LAYOUT_SETTINGS)
+
+eco: $(ECO)
+$(ECO): $(DETAIL) flow/eco.tcl $(ROUTED_TIMING)
+	$(call run_layout,eco)
+
 final: $(FINAL)
-$(FINAL): $(DETAIL) flow/final.tcl $(LAYOUT_SETTINGS)
+$(FINAL): $(ECO) flow/final.tcl $(ROUTED_TIMING)
 	$(call run_layout,final)
 
 # GDS: the final DEF streamed with the cells' layouts; the kit's SRAM has none
@@ -297,7 +306,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL) flow/views.
 
 # Sign-off from clean stage folders: every stage to GDS, then the views, the whole
 # sign-off run and the project checks. All three run, and any of them fails it.
-FLOW_STAGES := synth floorplan power scan place cts shift route detail final
+FLOW_STAGES := synth floorplan power scan place cts shift route detail eco final
 signoff:
 	rm -rf $(addprefix $(FLOW_DIR)/,$(FLOW_STAGES)) $(VIEWS_DIR)
 	$(MAKE) --no-print-directory gds

@@ -1,8 +1,7 @@
 source flow/setup.tcl
-load_design detail
-set ::clock_tree_built 1
-load_constraints
-set_propagated_clock [all_clocks]
+source flow/timing.tcl
+load_design eco
+load_modes
 
 # Fill
 filler_placement $fill_cells
@@ -18,13 +17,12 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $stage_dir/grid_$net.rpt
 }
 
-# Timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_clock_skew
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 20 -format end > $stage_dir/endpoints.rpt
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $stage_dir/paths.rpt
-report_checks -path_delay min -group_path_count 5 > $stage_dir/hold.rpt
 save_design
+
+# Timing on extracted wires, in each mode at each corner
+# The database is written ahead of the extraction, which drops the router's patches.
+extract_corners $stage_dir/$design.spef
+report_clock_skew
+report_corners "final"
+report_tns
+write_timing_reports $stage_dir
