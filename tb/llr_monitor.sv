@@ -30,6 +30,9 @@ module llr_monitor #(
   longint previous_cycle = 0;
   longint end_cycle = 0;
 
+  // A core reset is on its way: the drain may stop at any beat
+  bit stop_expected = 0;
+
   // Latency of every symbol of the last drain, from its first numerator read to its last beat
   int latency [12];
   int latency_min = 0;
@@ -52,6 +55,7 @@ module llr_monitor #(
     index = 0;
     active = 1;
     done = 0;
+    stop_expected = 0;
     latency_min = 1 << 30;
     latency_max = 0;
   endfunction
@@ -60,6 +64,10 @@ module llr_monitor #(
   function automatic void abort();
     active = 0;
     expected.delete();
+  endfunction
+
+  function automatic void expect_stop();
+    stop_expected = 1;
   endfunction
 
   function automatic logic [39:0] frame(input int i);
@@ -122,7 +130,9 @@ module llr_monitor #(
         end
       end
     end else if (active && index > 0 && llr_valid === 1'b0) begin
-      fail($sformatf("drain stopped after beat %0d", index));
+      if (!stop_expected) begin
+        fail($sformatf("drain stopped after beat %0d", index));
+      end
       active = 0;
     end
   end

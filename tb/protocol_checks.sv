@@ -6,6 +6,7 @@ module protocol_checks (
   input  logic         clk_cfg,
   input  logic         rst_core_n,
   input  logic         rst_cfg_n,
+  input  logic         test_mode,
   input  logic         checking,
   input  logic         elem_valid,
   input  logic         elem_ready,
@@ -29,41 +30,121 @@ module protocol_checks (
     end
   endtask
 
-  // Core reset, or the first cycle after its release
-  logic reset_before = 1'b0;
+  // Ports change only on a rising edge of their clock. A change is compared with
+  // the clock's last rise 1 ps later, so that a zero-delay netlist, whose outputs
+  // change in the time step of the edge, passes whatever the order within it.
+  realtime core_rise = 0.0;
+  realtime cfg_rise = 0.0;
 
   always @(posedge clk_core) begin
-    reset_before <= !rst_core_n;
+    core_rise = $realtime;
   end
 
-  // No port takes or offers a transfer while its logic is in reset
-  always @(posedge clk_core) begin
-    if (checking) begin
-      assert (!((!rst_core_n || reset_before) && elem_ready !== 1'b0))
-        else fail("elem_ready high in core reset or the cycle after it");
-      assert (!((!rst_core_n || reset_before) && ctx_ld_ready !== 1'b0))
-        else fail("ctx_ld_ready high in core reset or the cycle after it");
-      assert (!(!rst_core_n && llr_valid !== 1'b0))
-        else fail("llr_valid high in core reset");
-      assert (!(!rst_core_n && ctx_st_valid !== 1'b0))
-        else fail("ctx_st_valid high in core reset");
+  always @(posedge clk_cfg) begin
+    cfg_rise = $realtime;
+  end
+
+  task automatic check_core_change(input string name);
+    realtime at;
+
+    at = $realtime;
+    #0.001;
+    if (core_rise != at) begin
+      fail($sformatf("%s changed at %0t, not on a clk_core edge (last at %0t)", name, at, core_rise));
+    end
+  endtask
+
+  always @(elem_ready) begin
+    if (checking && !test_mode) begin
+      check_core_change("elem_ready");
     end
   end
 
-  // Ready and valid outputs fall as soon as the reset asserts
-  always @(negedge rst_core_n) begin
-    if (checking) begin
-      #0.05;
-      assert (elem_ready === 1'b0 && ctx_ld_ready === 1'b0 && llr_valid === 1'b0 && ctx_st_valid === 1'b0)
-        else fail("a ready or valid output stayed high as the core reset asserted");
+  always @(ctx_ld_ready) begin
+    if (checking && !test_mode) begin
+      check_core_change("ctx_ld_ready");
     end
   end
 
-  always @(negedge rst_cfg_n) begin
-    if (checking) begin
-      #0.05;
-      assert (cfg_ack === 1'b0)
-        else fail("cfg_ack stayed high as the register port reset asserted");
+  always @(llr_valid) begin
+    if (checking && !test_mode) begin
+      check_core_change("llr_valid");
+    end
+  end
+
+  always @(ctx_st_valid) begin
+    if (checking && !test_mode) begin
+      check_core_change("ctx_st_valid");
+    end
+  end
+
+  always @(cfg_ack) begin
+    realtime at;
+
+    if (checking && !test_mode) begin
+      at = $realtime;
+      #0.001;
+      if (cfg_rise != at) begin
+        fail($sformatf("cfg_ack changed at %0t, not on a clk_cfg edge (last at %0t)", at, cfg_rise));
+      end
+    end
+  end
+
+  // Rising edges since the core reset pin fell (while it is low) or rose (while it
+  // is high). The core enters reset on the second or third edge after the pin
+  // falls, so its outputs are low after the third; it leaves reset on the second
+  // or third edge after the pin rises, and the readies stay low for a cycle more.
+  // Levels are checked at the falling edge, in the middle of the cycle, where a
+  // netlist without delays gives the same values as the RTL.
+  int core_low_edges = 0;
+  int core_high_edges = 100;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    bit in_reset;
+    bit leaving;
+
+    in_reset = !rst_core_n && core_low_edges >= 3;
+    leaving = rst_core_n && core_high_edges <= 2;
+    if (checking && !test_mode) begin
+      if ((in_reset || leaving) && elem_ready !== 1'b0) begin
+        fail($sformatf("elem_ready high %0d edges into a core reset or %0d after it", core_low_edges, core_high_edges));
+      end
+      if ((in_reset || leaving) && ctx_ld_ready !== 1'b0) begin
+        fail($sformatf("ctx_ld_ready high %0d edges into a core reset or %0d after it", core_low_edges, core_high_edges));
+      end
+      if ((in_reset || (rst_core_n && core_high_edges <= 1)) && llr_valid !== 1'b0) begin
+        fail($sformatf("llr_valid high %0d edges into a core reset or %0d after it", core_low_edges, core_high_edges));
+      end
+      if ((in_reset || (rst_core_n && core_high_edges <= 1)) && ctx_st_valid !== 1'b0) begin
+        fail($sformatf("ctx_st_valid high %0d edges into a core reset or %0d after it", core_low_edges, core_high_edges));
+      end
+    end
+  end
+
+  // cfg_ack is low after the third clk_cfg edge of a register port reset
+  int cfg_low_edges = 0;
+
+  always @(posedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      cfg_low_edges++;
+    end else begin
+      cfg_low_edges = 0;
+    end
+  end
+
+  always @(negedge clk_cfg) begin
+    if (checking && !test_mode && !rst_cfg_n && cfg_low_edges >= 3 && cfg_ack !== 1'b0) begin
+      fail($sformatf("cfg_ack high %0d clk_cfg edges into a register port reset", cfg_low_edges));
     end
   end
 

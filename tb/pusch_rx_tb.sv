@@ -70,11 +70,15 @@ module pusch_rx_tb;
   logic checking = 1'b0;
   longint cycle = 0;
   real period_ns = 0.8889;
+  realtime core_rise_time = 0.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
+      if (!clk_core) begin
+        core_rise_time = $realtime;
+      end
       clk_core = ~clk_core;
     end
   end
@@ -193,6 +197,7 @@ module pusch_rx_tb;
     .clk_cfg      (clk_cfg),
     .rst_core_n   (rst_core_n),
     .rst_cfg_n    (rst_cfg_n),
+    .test_mode    (test_mode),
     .checking     (checking),
     .elem_valid   (elem_valid),
     .elem_ready   (elem_ready),
@@ -1073,19 +1078,28 @@ module pusch_rx_tb;
     expect_reg(A_STREAM_ERRORS, 1, 32'hffff, "stop");
   endtask
 
-  // A core reset asserted 0.3 ns after edge `from` - 1 and released 0.3 ns after
-  // edge `to` - 1, both between edges. The core is out of reset from cycle to + 2.
-  // The neighbour may withdraw its context beats as the reset asserts.
+  // A core reset asserted 0.1 ns before edge `from` and released 0.1 ns before
+  // edge `to`, both off the edges. The core enters reset on edge from + 1 or
+  // from + 2 and is out of reset from cycle to + 2. The neighbour may withdraw its
+  // context beats as the reset asserts.
   task automatic core_reset(input longint from, input longint to, input bit flush_load);
     wait (cycle >= from - 1);
-    #0.3;
+    before_edge(from);
     rst_core_n = 1'b0;
     if (flush_load) begin
       u_load.flush();
     end
     wait (cycle >= to - 1);
-    #0.3;
+    before_edge(to);
     rst_core_n = 1'b1;
+  endtask
+
+  // Wait until 0.1 ns before edge `at`, the one that ends cycle `at`, once edge at - 1 has passed
+  task automatic before_edge(input longint at);
+    if (cycle != at - 1) begin
+      fatal($sformatf("edge %0d is already past", at));
+    end
+    #(core_rise_time + period_ns - 0.1 - $realtime);
   endtask
 
   // After a core reset every slot is IDLE with its image invalid, and the counters are clear
@@ -1215,10 +1229,15 @@ module pusch_rx_tb;
       core_reset(from, to, 1'b0);
       u_cfg.write_at(slot_reg(2, R_NOISE), 32'h1357_9bdf, to + 2);
       begin
-        @(negedge rst_core_n);
+        // a beat may be taken up to the edge on which the core enters reset
+        wait (cycle >= from + 2);
+        #0.01;
         taken = u_elem.taken;
-        @(posedge rst_core_n);
-        step(1);
+        if (u_elem.last_taken_cycle > from + 2) begin
+          fail($sformatf("element beat taken in cycle %0d, after the core entered reset", u_elem.last_taken_cycle));
+        end
+        wait (cycle >= to + 2);
+        #0.01;
         if (u_elem.taken != taken) begin
           fail($sformatf("%0d element beats taken during the core reset", u_elem.taken - taken));
         end
@@ -1280,17 +1299,22 @@ module pusch_rx_tb;
     end
     from = cycle + 1;
     to = from + 14;
+    u_llr.expect_stop();
     fork
       core_reset(from, to, 1'b0);
-      begin
-        wait (cycle >= from - 1);
-        #0.2;
-        u_llr.abort();
-      end
       u_cfg.write_at(A_COMMAND, command_word(OP_DRAIN, 3, 0), to + 2);
     join
+    if (u_llr.previous_cycle != from + 1 && u_llr.previous_cycle != from + 2) begin
+      fail($sformatf("drain stopped with its beat in cycle %0d, %0d or %0d expected for a reset pin low before edge %0d",
+                     u_llr.previous_cycle, from + 1, from + 2, from));
+    end
+    u_llr.abort();
     expect_errors(E_REFUSED, "DRAIN in the first cycle after a core reset");
     expect_reset_state("core reset in a drain");
+
+    // Core reset in the middle of a STORE with the neighbour always ready, then a
+    // LOAD in the first cycle after it and a STORE that must bring that image alone
+    store_reset_test();
 
     // Register port reset alone while slot 1 streams, cutting an access short
     case_setup(1, "size2", 0);
@@ -1323,7 +1347,7 @@ module pusch_rx_tb;
         wait (u_llr.active && u_llr.index > 50);
         #1.1;
         rst_cfg_n = 1'b0;
-        #9.0;
+        #13.1;
         rst_cfg_n = 1'b1;
       end
     join
@@ -1334,6 +1358,49 @@ module pusch_rx_tb;
     // The first access after a register port reset is registered once the reset has
     // passed its two-flop synchronizer, and at once in test mode, where it bypasses it
     reset_release_test();
+  endtask
+
+  task automatic store_reset_test();
+    image_t image;
+    longint exec;
+    longint from;
+    longint to;
+    int taken;
+
+    image = random_image(16'($urandom()));
+    load_image(1, image, 0, "image for a store cut by a core reset");
+    u_store.clear();
+    u_store.ready_percent = 100;
+    command(OP_STORE, 1, 0, exec);
+    wait (u_store.taken.size() >= 100);
+    from = cycle + 2;
+    to = from + 8;
+    fork
+      core_reset(from, to, 1'b0);
+      u_cfg.write_at(A_COMMAND, command_word(OP_LOAD, 1, 0), to + 2);
+      begin
+        wait (cycle >= from + 2);
+        #0.01;
+        taken = u_store.taken.size();
+        if (u_store.last_taken_cycle != from + 1 && u_store.last_taken_cycle != from + 2) begin
+          fail($sformatf("store beats stopped in cycle %0d, %0d or %0d expected for a reset pin low before edge %0d",
+                         u_store.last_taken_cycle, from + 1, from + 2, from));
+        end
+      end
+    join
+    expect_errors(0, "LOAD in the first cycle after a core reset");
+    expect_reg(A_STATES, 32'h0000_0030, 32'hffff, "LOAD in the first cycle after a core reset");
+    if (u_store.taken.size() != taken) begin
+      fail($sformatf("%0d store beats taken after the core entered reset", u_store.taken.size() - taken));
+    end
+    image = random_image(16'($urandom()));
+    push_image(image);
+    wait_load_taken(1000, "LOAD in the first cycle after a core reset");
+    wait_idle(1, 200, "LOAD in the first cycle after a core reset");
+    if (u_store.taken.size() != taken) begin
+      fail($sformatf("%0d store beats taken after the core entered reset", u_store.taken.size() - taken));
+    end
+    store_image(1, stored_form(image), 100, "STORE after a store cut by a core reset");
   endtask
 
   // clk_cfg edges from 1 ns after an edge to the one that sees cfg_ack high, for a
@@ -1951,9 +2018,12 @@ module pusch_rx_tb;
     end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
 
+    // Both resets are sampled by the clocks, which run while the pins are low:
+    // five clk_cfg cycles, then three more clk_core cycles for the core
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
-    step(12);
+    step(20);
+    #0.3;
     rst_cfg_n = 1'b1;
     step(3);
     #0.3;
