@@ -347,6 +347,9 @@ issued a DMRS beat inside the allocation (an estimate write) or the fourth
 position of a numerator group (a numerator write), and raises ``sf_damaged``
 with ``sf_broken`` when such a write met a fresh bit that was clear. The header
 fields of ``ctx_start`` and ``ctx_header`` include the damaged bit.
+``drain_start`` is a set of register copies, one for each region of the drain
+that it loads, and ``drain_nprb`` has one copy for the drain and one for the
+IDFT.
 
 Clocks, resets and test
 -----------------------

@@ -36,13 +36,13 @@ module cfg_regs (
   input  logic             stream_error,
   input  logic             dropped,
 
-  output logic             drain_start,
+  output logic [14:0]      drain_start,
   output logic [1:0]       drain_slot,
-  output logic [2:0]       drain_nprb,
+  output logic [1:0][2:0]  drain_nprb,
   output logic             drain_qam16,
   output logic [31:0]      drain_noise,
   output logic [15:0]      drain_threshold,
-  output logic [3:0]       drain_llr_shift,
+  output logic [1:0][3:0]  drain_llr_shift,
   input  logic             drain_done,
 
   output logic             ctx_start,
@@ -472,6 +472,26 @@ module cfg_regs (
     end
   end
 
+  // Each slot's register is picked by offset, then the slot one-hot, so the held
+  // address drives four decoders instead of every select.
+  logic [3:0][31:0] slot_word;
+  logic [31:0]      slot_value;
+
+  always_comb begin
+    slot_value = '0;
+    for (int s = 0; s < 4; s++) begin
+      case (offset)
+        5'h00: slot_word[s] = {15'd0, config_q[s]};
+        5'h04: slot_word[s] = {20'd0, reps_q[s]};
+        5'h08: slot_word[s] = noise_q[s];
+        5'h0C: slot_word[s] = {16'd0, threshold_q[s]};
+        5'h10: slot_word[s] = status_value[s];
+        default: slot_word[s] = '0;
+      endcase
+      slot_value = slot_value | ({32{slot_addressed == 2'(s)}} & slot_word[s]);
+    end
+  end
+
   always_comb begin
     read_value = '0;
     if (global_space) begin
@@ -484,14 +504,7 @@ module cfg_regs (
         default: read_value = '0;
       endcase
     end else if (slot_space) begin
-      case (offset)
-        5'h00: read_value = {15'd0, config_q[slot_addressed]};
-        5'h04: read_value = {20'd0, reps_q[slot_addressed]};
-        5'h08: read_value = noise_q[slot_addressed];
-        5'h0C: read_value = {16'd0, threshold_q[slot_addressed]};
-        5'h10: read_value = status_value[slot_addressed];
-        default: read_value = '0;
-      endcase
+      read_value = slot_value;
     end
   end
 
@@ -533,24 +546,60 @@ module cfg_regs (
   assign slot_owner = owner_q;
 
   // drain command
+  // The start pulse has one copy for each region of the drain that it loads,
+  // and the drain's allocation size one for the drain and one for the IDFT.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_start <= 1'b0;
+      drain_start <= '0;
     end else begin
-      drain_start <= |drain_taken;
+      drain_start <= {15{|drain_taken}};
     end
   end
 
   // The drain takes its configuration with drain_start, so these registers load on
-  // every command and keep the refusal checks out of their enable.
+  // every command and keep the refusal checks out of their enable. The slot's
+  // fields are selected one-hot, so the held write data drives four decoders
+  // instead of every select.
+  logic [3:0]       command_slot_hot;
+  logic [2:0]       selected_nprb;
+  logic             selected_qam16;
+  logic [31:0]      selected_noise;
+  logic [15:0]      selected_threshold;
+  logic [3:0]       selected_llr_shift;
+  logic [11:0]      selected_done;
+  logic [2:0]       selected_fresh;
+  logic             selected_damaged;
+
+  always_comb begin
+    selected_nprb = '0;
+    selected_qam16 = 1'b0;
+    selected_noise = '0;
+    selected_threshold = '0;
+    selected_llr_shift = '0;
+    selected_done = '0;
+    selected_fresh = '0;
+    selected_damaged = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      command_slot_hot[s] = command_slot == 2'(s);
+      selected_nprb = selected_nprb | ({3{command_slot_hot[s]}} & nprb[s]);
+      selected_qam16 = selected_qam16 | (command_slot_hot[s] & qam16[s]);
+      selected_noise = selected_noise | ({32{command_slot_hot[s]}} & noise_q[s]);
+      selected_threshold = selected_threshold | ({16{command_slot_hot[s]}} & threshold_q[s]);
+      selected_llr_shift = selected_llr_shift | ({4{command_slot_hot[s]}} & llr_shift[s]);
+      selected_done = selected_done | ({12{command_slot_hot[s]}} & done_q[s]);
+      selected_fresh = selected_fresh | ({3{command_slot_hot[s]}} & fresh_q[s]);
+      selected_damaged = selected_damaged | (command_slot_hot[s] & damaged_q[s]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (command) begin
       drain_slot <= command_slot;
-      drain_nprb <= nprb[command_slot];
-      drain_qam16 <= qam16[command_slot];
-      drain_noise <= noise_q[command_slot];
-      drain_threshold <= threshold_q[command_slot];
-      drain_llr_shift <= llr_shift[command_slot];
+      drain_nprb <= {2{selected_nprb}};
+      drain_qam16 <= selected_qam16;
+      drain_noise <= selected_noise;
+      drain_threshold <= selected_threshold;
+      drain_llr_shift <= {2{selected_llr_shift}};
     end
   end
 
@@ -567,9 +616,9 @@ module cfg_regs (
     if (|context_taken) begin
       ctx_op <= opcode[1:0] + 2'd1;
       ctx_slot <= command_slot;
-      ctx_hdr_reps <= done_q[command_slot];
-      ctx_hdr_fresh <= fresh_q[command_slot];
-      ctx_hdr_damaged <= damaged_q[command_slot];
+      ctx_hdr_reps <= selected_done;
+      ctx_hdr_fresh <= selected_fresh;
+      ctx_hdr_damaged <= selected_damaged;
     end
   end
 

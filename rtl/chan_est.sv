@@ -46,8 +46,8 @@ module chan_est #(
   output logic [3:0]            out_symbol,
   output logic [6:0]            out_pos,
   output logic [LANE_BITS-1:0]  out_lane,
-  output logic [LANE_WIDTH-1:0] out_data,
-  output logic [LANE_WIDTH-1:0] out_h,
+  output logic [1:0][LANE_WIDTH-1:0] out_data,
+  output logic [2:0][LANE_WIDTH-1:0] out_h,
   output logic                  out_fresh_acc,
   output logic [3:0]            out_nshift,
 
@@ -94,6 +94,7 @@ module chan_est #(
   logic [6:1]                 early_dmrs;
   logic [6:1]                 early_data;
   logic [6:1][LANE_WIDTH-1:0] early_y;
+  logic [LANE_WIDTH-1:0]      cross_y;
   logic [6:1][1:0]            early_slot;
   logic [6:1]                 early_hop;
   logic [6:1][3:0]            early_symbol;
@@ -124,6 +125,7 @@ module chan_est #(
 
   always_ff @(posedge early_gclk) begin
     early_y <= {early_y[5:1], in_data};
+    cross_y <= early_y[4];
     early_slot <= {early_slot[5:1], in_slot};
     early_hop <= {early_hop[5:1], in_hop};
     early_symbol <= {early_symbol[5:1], in_symbol};
@@ -232,14 +234,14 @@ module chan_est #(
   // Selects of stages 5, 6 and 8 are copied, one copy for each group of about 16 bits
   // that they steer.
   logic [1:0][1:0]                         dmrs_lane_copy;
-  logic [2*LANE_GROUPS-1:0][LANE_BITS-1:0] lane_copy;
+  logic [4*LANE_GROUPS-1:0][LANE_BITS-1:0] lane_copy;
   logic [LANES-1:0][3:0][2:0]              k_copy;
   logic [LANES-1:0][1:0][1:0][7:0]         k_hot_copy;
   logic [LANES-1:0][1:0]                   first_symbol_copy;
 
   always_ff @(posedge early_gclk) begin
     dmrs_lane_copy <= {2{early_pos[4][1:0]}};
-    lane_copy <= {(2 * LANE_GROUPS){early_lane[5]}};
+    lane_copy <= {(4 * LANE_GROUPS){early_lane[5]}};
   end
 
   always_ff @(posedge dmrs_gclk_pipe) begin
@@ -261,6 +263,8 @@ module chan_est #(
   for (genvar a = 0; a < LANES; a++) begin : g_antenna
     logic signed [15:0] y_i;
     logic signed [15:0] y_q;
+    logic signed [15:0] y_cross_i;
+    logic signed [15:0] y_cross_q;
     logic signed [31:0] product_ii;
     logic signed [31:0] product_qq;
     logic signed [31:0] product_iq;
@@ -289,13 +293,15 @@ module chan_est #(
 
     assign y_i = early_y[5][32 * a +: 16];
     assign y_q = early_y[5][32 * a + 16 +: 16];
+    assign y_cross_i = cross_y[32 * a +: 16];
+    assign y_cross_q = cross_y[32 * a + 16 +: 16];
 
-    // stage 5: products
+    // stage 5: products, the cross products from the sample's copy
     always_ff @(posedge dmrs_gclk_pipe) begin
       product_ii <= y_i * dmrs_i;
       product_qq <= y_q * dmrs_q;
-      product_iq <= y_i * dmrs_q;
-      product_qi <= y_q * dmrs_i;
+      product_iq <= y_cross_i * dmrs_q;
+      product_qi <= y_cross_q * dmrs_i;
     end
 
     // stage 6: complex sum, and the old estimate of the lane
@@ -486,9 +492,11 @@ module chan_est #(
     out_symbol <= early_symbol[6];
     out_pos <= early_pos[6];
     out_lane <= early_lane[6];
-    out_data <= early_y[6];
-    for (int g = 0; g < LANE_GROUPS; g++) begin
-      out_h[16 * g +: 16] <= estimate_word[LANE_WIDTH * lane_copy[LANE_GROUPS + g] + 16 * g +: 16];
+    out_data <= {2{early_y[6]}};
+    for (int c = 0; c < 3; c++) begin
+      for (int g = 0; g < LANE_GROUPS; g++) begin
+        out_h[c][16 * g +: 16] <= estimate_word[LANE_WIDTH * lane_copy[(c + 1) * LANE_GROUPS + g] + 16 * g +: 16];
+      end
     end
     out_fresh_acc <= early_fresh_acc[6];
     out_nshift <= early_nshift[6];

@@ -20,8 +20,8 @@ module combiner #(
   input  logic [3:0]            in_symbol,
   input  logic [6:0]            in_pos,
   input  logic [LANE_BITS-1:0]  in_lane,
-  input  logic [LANE_WIDTH-1:0] in_data,
-  input  logic [LANE_WIDTH-1:0] in_h,
+  input  logic [1:0][LANE_WIDTH-1:0] in_data,
+  input  logic [2:0][LANE_WIDTH-1:0] in_h,
   input  logic                  in_fresh_acc,
   input  logic [3:0]            in_nshift,
 
@@ -88,31 +88,37 @@ module combiner #(
   );
 
   // stage 1: products of every antenna of the lane
+  // Samples and estimates come in copies: copy 0 for the direct products, copy 1
+  // for the cross products and copy 2 of the estimates for the squares.
   logic [LANES-1:0][1:0][31:0] numerator_product;
   logic [LANES-1:0][1:0][31:0] numerator_product_cross;
   logic [LANES-1:0][1:0][31:0] square;
 
   for (genvar a = 0; a < LANES; a++) begin : g_antenna
-    logic signed [15:0] h_i;
-    logic signed [15:0] h_q;
-    logic signed [15:0] y_i;
-    logic signed [15:0] y_q;
+    logic signed [15:0] h_i [3];
+    logic signed [15:0] h_q [3];
+    logic signed [15:0] y_i [2];
+    logic signed [15:0] y_q [2];
 
-    assign h_i = in_h[32 * a +: 16];
-    assign h_q = in_h[32 * a + 16 +: 16];
-    assign y_i = in_data[32 * a +: 16];
-    assign y_q = in_data[32 * a + 16 +: 16];
+    for (genvar c = 0; c < 3; c++) begin : g_h_copy
+      assign h_i[c] = in_h[c][32 * a +: 16];
+      assign h_q[c] = in_h[c][32 * a + 16 +: 16];
+    end
+    for (genvar c = 0; c < 2; c++) begin : g_y_copy
+      assign y_i[c] = in_data[c][32 * a +: 16];
+      assign y_q[c] = in_data[c][32 * a + 16 +: 16];
+    end
 
     always_ff @(posedge pipe_gclk) begin
-      numerator_product[a][0] <= h_i * y_i;
-      numerator_product[a][1] <= h_q * y_q;
-      numerator_product_cross[a][0] <= h_i * y_q;
-      numerator_product_cross[a][1] <= h_q * y_i;
+      numerator_product[a][0] <= h_i[0] * y_i[0];
+      numerator_product[a][1] <= h_q[0] * y_q[0];
+      numerator_product_cross[a][0] <= h_i[1] * y_q[1];
+      numerator_product_cross[a][1] <= h_q[1] * y_i[1];
     end
 
     always_ff @(posedge denominator_gclk) begin
-      square[a][0] <= h_i * h_i;
-      square[a][1] <= h_q * h_q;
+      square[a][0] <= h_i[2] * h_i[2];
+      square[a][1] <= h_q[2] * h_q[2];
     end
   end
 

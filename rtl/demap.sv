@@ -1,31 +1,40 @@
 // Max-log demapper for QPSK and 16QAM with LLR shift and 6-bit saturation
 module demap (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               start,
   input  logic               start_qam16,
   input  logic [15:0]        start_threshold,
-  input  logic [3:0]         start_shift,
+  input  logic [1:0][3:0]    start_shift,
   input  logic signed [15:0] z_i,
   input  logic signed [15:0] z_q,
   output logic [23:0]        llr
 );
 
-  // configuration, one copy per lane and four more for each lane's shifter
+  // configuration, one copy per lane and seven more for each lane's shifter, in
+  // a bank clocked only at the start; lanes 0 and 1 take shift copy 0, lanes 2
+  // and 3 copy 1
+  logic        config_clk;
   logic [3:0]  qam16;
   logic [15:0] threshold [2];
   logic [3:0]  bias_shift [4];
-  logic [3:0]  scale_shift [4][6];
+  logic [3:0]  scale_shift [4][7];
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      qam16 <= {4{start_qam16}};
-      threshold[0] <= start_threshold;
-      threshold[1] <= start_threshold;
-      for (int lane = 0; lane < 4; lane++) begin
-        bias_shift[lane] <= start_shift;
-        for (int c = 0; c < 6; c++) begin
-          scale_shift[lane][c] <= start_shift;
-        end
+  clk_gate u_config_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    qam16 <= {4{start_qam16}};
+    threshold[0] <= start_threshold;
+    threshold[1] <= start_threshold;
+    for (int lane = 0; lane < 4; lane++) begin
+      bias_shift[lane] <= start_shift[lane / 2];
+      for (int c = 0; c < 7; c++) begin
+        scale_shift[lane][c] <= start_shift[lane / 2];
       end
     end
   end
@@ -57,9 +66,10 @@ module demap (
   endfunction
 
   // each part of the shifted value takes its own copy of the shift
-  function automatic logic [5:0] scale(input logic signed [18:0] value, input logic [3:0] s [6]);
+  function automatic logic [5:0] scale(input logic signed [18:0] value, input logic [3:0] s [7]);
     logic signed [18:0] shifted;
-    shifted[2:0] = 3'(value >>> s[0]);
+    shifted[1:0] = 2'(value >>> s[0]);
+    shifted[2] = 1'((value >>> s[6]) >>> 2);
     shifted[5:3] = 3'((value >>> s[1]) >>> 3);
     shifted[8:6] = 3'((value >>> s[2]) >>> 6);
     shifted[10:9] = 2'((value >>> s[3]) >>> 9);

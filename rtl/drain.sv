@@ -3,13 +3,13 @@ module drain (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
-  input  logic              drain_start,
+  input  logic [14:0]       drain_start,
   input  logic [1:0]        drain_slot,
-  input  logic [2:0]        drain_nprb,
+  input  logic [1:0][2:0]   drain_nprb,
   input  logic              drain_qam16,
   input  logic [31:0]       drain_noise,
   input  logic [15:0]       drain_threshold,
-  input  logic [3:0]        drain_llr_shift,
+  input  logic [1:0][3:0]   drain_llr_shift,
   output logic              drain_done,
   output logic              num_req,
   output logic [1:0]        num_slot,
@@ -30,6 +30,18 @@ module drain (
   localparam int ELEMENT_DEPTH = 16;
   localparam int ADVANCE_COPIES = 5;
 
+  // copies of the start pulse, one for each group of about 16 loads
+  localparam int START_RUN = 0;
+  localparam int START_PAIR = 1;
+  localparam int START_COUNT = 2;
+  localparam int START_BASE = 3;
+  localparam int START_REQUEST = 4;
+  localparam int START_WAIT = 5;
+  localparam int START_PLACE = 6;
+  localparam int START_POSITION = 7;
+  localparam int START_IDFT = 8;
+  localparam int START_DEMAP = 14;
+
   // run state and the datapath clock
   logic run;
   logic run_clk;
@@ -38,7 +50,7 @@ module drain (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run <= 1'b0;
-    end else if (drain_start) begin
+    end else if (drain_start[START_RUN]) begin
       run <= 1'b1;
     end else if (port_finish) begin
       run <= 1'b0;
@@ -47,12 +59,14 @@ module drain (
 
   clk_gate u_run_gate (
     .clk         (clk),
-    .enable      (run || drain_start),
+    .enable      (run || drain_start[START_RUN]),
     .test_enable (scan_en),
     .gclk        (run_clk)
   );
 
-  // configuration, one copy per region
+  // configuration, one copy per region, in a bank clocked only at the start
+  logic                config_clk;
+  logic [2:0]          nprb;
   logic [7:0]          read_size;
   logic [3:0]          slot_hot [SLOT_COPIES];
   logic [31:0]         noise;
@@ -61,18 +75,25 @@ module drain (
   logic                port_qam16;
   logic                delay_none;
 
-  always_ff @(posedge clk) begin
-    if (drain_start) begin
-      read_size <= 8'(drain_nprb) * 8'd12;
-      for (int c = 0; c < SLOT_COPIES; c++) begin
-        slot_hot[c] <= 4'b0001 << drain_slot;
-      end
-      noise <= drain_noise;
-      port_nprb <= drain_nprb;
-      port_slot <= drain_slot;
-      port_qam16 <= drain_qam16;
-      delay_none <= drain_nprb == 3'd6;
+  assign nprb = drain_nprb[0];
+
+  clk_gate u_config_gate (
+    .clk         (clk),
+    .enable      (drain_start[START_RUN]),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    read_size <= 8'(nprb) * 8'd12;
+    for (int c = 0; c < SLOT_COPIES; c++) begin
+      slot_hot[c] <= 4'b0001 << drain_slot;
     end
+    noise <= drain_noise;
+    port_nprb <= nprb;
+    port_slot <= drain_slot;
+    port_qam16 <= drain_qam16;
+    delay_none <= nprb == 3'd6;
   end
 
   // read sequencer
@@ -85,51 +106,65 @@ module drain (
   logic       read_is_den;
   logic       element_start;
   logic [1:0] read_element_lane;
+  logic       symbol_end;
+
+  assign symbol_end = 8'(read_element) == read_size - 8'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
       read_element <= 7'd0;
       read_group <= 5'd0;
+    end else if (drain_start[START_COUNT]) begin
+      reading <= 1'b1;
+      read_element <= 7'd0;
+      read_group <= 5'd0;
+    end else if (reading) begin
+      if (symbol_end) begin
+        read_element <= 7'd0;
+        read_group <= 5'd0;
+        if (read_symbol == 4'd11) begin
+          reading <= 1'b0;
+        end
+      end else begin
+        read_element <= read_element + 7'd1;
+        if (read_element[1:0] == 2'd3) begin
+          read_group <= read_group + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       read_base <= 8'd0;
       read_symbol <= 4'd0;
-      num_req <= 1'b0;
       num_slot <= 2'd0;
+    end else if (drain_start[START_BASE]) begin
+      read_base <= 8'd0;
+      read_symbol <= 4'd0;
+      num_slot <= drain_slot;
+    end else if (reading && symbol_end) begin
+      read_base <= read_base + 8'd18;
+      read_symbol <= read_symbol + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      num_req <= 1'b0;
       num_addr <= 8'd0;
       read_is_num <= 1'b0;
       read_is_den <= 1'b0;
       element_start <= 1'b0;
       read_element_lane <= 2'd0;
-    end else if (drain_start) begin
-      reading <= 1'b1;
-      read_element <= 7'd0;
-      read_group <= 5'd0;
-      read_base <= 8'd0;
-      read_symbol <= 4'd0;
-      num_slot <= drain_slot;
-    end else begin
+    end else if (!drain_start[START_REQUEST]) begin
       num_req <= reading && !read_element[1];
       num_addr <= read_element[0] ? 8'd216 + 8'(read_group) : read_base + 8'(read_group);
       read_is_num <= reading && read_element[1:0] == 2'd0;
       read_is_den <= reading && read_element[1:0] == 2'd1;
       element_start <= reading;
       read_element_lane <= read_element[1:0];
-      if (reading) begin
-        if (8'(read_element) == read_size - 8'd1) begin
-          read_element <= 7'd0;
-          read_group <= 5'd0;
-          read_base <= read_base + 8'd18;
-          read_symbol <= read_symbol + 4'd1;
-          if (read_symbol == 4'd11) begin
-            reading <= 1'b0;
-          end
-        end else begin
-          read_element <= read_element + 7'd1;
-          if (read_element[1:0] == 2'd3) begin
-            read_group <= read_group + 5'd1;
-          end
-        end
-      end
     end
   end
 
@@ -299,8 +334,8 @@ module drain (
     .run_clk     (run_clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .start       (drain_start),
-    .nprb        (drain_nprb),
+    .start       (drain_start[START_DEMAP-1:START_IDFT]),
+    .nprb        (drain_nprb[1]),
     .early_valid (advance),
     .x_valid     (element_valid[15]),
     .x_i         (x_i),
@@ -315,7 +350,8 @@ module drain (
   // demapper
   demap u_demap (
     .clk             (run_clk),
-    .start           (drain_start),
+    .scan_en         (scan_en),
+    .start           (drain_start[START_DEMAP]),
     .start_qam16     (drain_qam16),
     .start_threshold (drain_threshold),
     .start_shift     (drain_llr_shift),
@@ -331,8 +367,8 @@ module drain (
   logic [23:0] delayed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || drain_start) begin
-      pair_phase <= {7{drain_start}};
+    if (!rst_n || drain_start[START_PAIR]) begin
+      pair_phase <= {7{drain_start[START_PAIR]}};
     end else begin
       pair_phase <= ~pair_phase;
     end
@@ -378,19 +414,11 @@ module drain (
       port_waiting <= 1'b0;
       port_emitting <= 1'b0;
       port_first <= 1'b0;
-      port_symbol <= 4'd0;
-      port_column <= 3'd0;
-      port_row <= 4'd0;
-      port_position <= 7'd0;
-    end else if (drain_start) begin
-      port_wait <= 8'd181 - 8'(drain_nprb) * 8'd12;
+    end else if (drain_start[START_WAIT]) begin
+      port_wait <= 8'd181 - 8'(nprb) * 8'd12;
       port_waiting <= 1'b1;
       port_emitting <= 1'b0;
       port_first <= 1'b1;
-      port_symbol <= 4'd0;
-      port_column <= 3'd0;
-      port_row <= 4'd0;
-      port_position <= 7'd0;
     end else begin
       if (port_waiting) begin
         port_wait <= port_wait - 8'd1;
@@ -401,23 +429,52 @@ module drain (
       end
       if (port_load) begin
         port_first <= 1'b0;
-        if (port_row == 4'd11) begin
-          port_row <= 4'd0;
-          if (port_column == port_nprb - 3'd1) begin
-            port_column <= 3'd0;
-            port_position <= 7'd0;
-            port_symbol <= port_symbol + 4'd1;
-          end else begin
-            port_column <= port_column + 3'd1;
-            port_position <= 7'(port_column) + 7'd1;
-          end
-        end else begin
-          port_row <= port_row + 4'd1;
-          port_position <= port_position + 7'(port_nprb);
-        end
         if (port_last) begin
           port_emitting <= 1'b0;
         end
+      end
+    end
+  end
+
+  // place of the beat in the drain: symbol, IDFT column and row
+  logic column_end;
+
+  assign column_end = port_column == port_nprb - 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_symbol <= 4'd0;
+      port_column <= 3'd0;
+      port_row <= 4'd0;
+    end else if (drain_start[START_PLACE]) begin
+      port_symbol <= 4'd0;
+      port_column <= 3'd0;
+      port_row <= 4'd0;
+    end else if (port_load) begin
+      if (port_row == 4'd11) begin
+        port_row <= 4'd0;
+        if (column_end) begin
+          port_column <= 3'd0;
+          port_symbol <= port_symbol + 4'd1;
+        end else begin
+          port_column <= port_column + 3'd1;
+        end
+      end else begin
+        port_row <= port_row + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_position <= 7'd0;
+    end else if (drain_start[START_POSITION]) begin
+      port_position <= 7'd0;
+    end else if (port_load) begin
+      if (port_row == 4'd11) begin
+        port_position <= column_end ? 7'd0 : 7'(port_column) + 7'd1;
+      end else begin
+        port_position <= port_position + 7'(port_nprb);
       end
     end
   end

@@ -96,8 +96,8 @@ module elem_align #(
   logic [1:0][127:0]      entry_data;
   logic [1:0]             entry_gclk;
   logic                   write_ptr;
-  logic                   read_ptr;
   logic [DATA_GROUPS-1:0] read_copy;
+  logic [1:0]             read_tag_copy;
   logic [1:0]             count;
   logic [1:0]             count_next;
   logic                   pop;
@@ -129,8 +129,8 @@ module elem_align #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
       read_copy <= '0;
+      read_tag_copy <= '0;
       count <= 2'd0;
       ready_q <= 1'b0;
     end else begin
@@ -138,8 +138,8 @@ module elem_align #(
         write_ptr <= !write_ptr;
       end
       if (pop) begin
-        read_ptr <= !read_ptr;
         read_copy <= ~read_copy;
+        read_tag_copy <= ~read_tag_copy;
       end
       count <= count_next;
       ready_q <= (3'(count_next) + 3'(ready_q)) <= 3'd1;
@@ -160,7 +160,9 @@ module elem_align #(
   logic         opener;
   logic         in_order;
 
-  assign head_tag = entry_tag[read_ptr];
+  // the read pointer has a copy for each half of the tag and each 16 data bits
+  assign head_tag[7:0] = entry_tag[read_tag_copy[0]][7:0];
+  assign head_tag[15:8] = entry_tag[read_tag_copy[1]][15:8];
   for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_head
     assign head_data[16 * g +: 16] = entry_data[read_copy[g]][16 * g +: 16];
   end

@@ -4,7 +4,7 @@ module idft (
   input  logic               run_clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic               start,
+  input  logic [5:0]         start,
   input  logic [2:0]         nprb,
   input  logic [4:0]         early_valid,
   input  logic               x_valid,
@@ -26,7 +26,10 @@ module idft (
   // two beats per ring entry, shifted every second cycle.
   localparam int ROWS = 6;
 
-  // configuration, one copy per region
+  // configuration, one copy per region, in a bank clocked only at the start.
+  // Start copy 0 loads the bank and the element count, copy r clears the
+  // twiddle of row r.
+  logic               config_clk;
   logic [7:0]         size;
   logic [3:0]         last_block;
   logic [ROWS-1:0]    row_used;
@@ -35,30 +38,35 @@ module idft (
   logic [11:0]        shift_one;
   logic [5:0]         increment [1:ROWS-1];
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      size <= 8'(nprb) * 8'd12;
-      last_block <= 4'(nprb) - 4'd1;
-      shift_one <= {12{nprb > 3'd2}};
-      for (int r = 0; r < ROWS; r++) begin
-        row_used[r] <= 3'(r) < nprb;
+  clk_gate u_config_gate (
+    .clk         (clk),
+    .enable      (start[0]),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    size <= 8'(nprb) * 8'd12;
+    last_block <= 4'(nprb) - 4'd1;
+    shift_one <= {12{nprb > 3'd2}};
+    for (int r = 0; r < ROWS; r++) begin
+      row_used[r] <= 3'(r) < nprb;
+    end
+    for (int r = 1; r < ROWS; r++) begin
+      row_used_mac[r] <= 3'(r) < nprb;
+      for (int c = 0; c < 4; c++) begin
+        tap_row[c][r] <= 3'(r) == nprb;
       end
-      for (int r = 1; r < ROWS; r++) begin
-        row_used_mac[r] <= 3'(r) < nprb;
-        for (int c = 0; c < 4; c++) begin
-          tap_row[c][r] <= 3'(r) == nprb;
-        end
-      end
-      for (int r = 1; r < ROWS; r++) begin
-        case (nprb)
-          3'd1: increment[r] <= 6'(r * 60);
-          3'd2: increment[r] <= 6'(r * 30);
-          3'd3: increment[r] <= 6'(r * 20);
-          3'd4: increment[r] <= 6'(r * 15);
-          3'd5: increment[r] <= 6'(r * 12);
-          default: increment[r] <= 6'(r * 10);
-        endcase
-      end
+    end
+    for (int r = 1; r < ROWS; r++) begin
+      case (nprb)
+        3'd1: increment[r] <= 6'(r * 60);
+        3'd2: increment[r] <= 6'(r * 30);
+        3'd3: increment[r] <= 6'(r * 20);
+        3'd4: increment[r] <= 6'(r * 15);
+        3'd5: increment[r] <= 6'(r * 12);
+        default: increment[r] <= 6'(r * 10);
+      endcase
     end
   end
 
@@ -70,7 +78,7 @@ module idft (
   logic       x_end;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || start[0]) begin
       x_k2 <= 4'd0;
       x_k1 <= 4'd0;
     end else if (x_valid) begin
@@ -120,7 +128,7 @@ module idft (
   for (genvar r = 1; r < ROWS; r++) begin : g_twiddle
     idft_twiddle u_twiddle (
       .clk       (run_clk),
-      .clear     (start),
+      .clear     (start[r]),
       .advance   (early_valid[r-1]),
       .increment (increment[r]),
       .w_cos     (w_cos[r]),

@@ -117,13 +117,13 @@ module pusch_rx #(
   logic                  stream_error;
   logic                  dropped;
 
-  logic                  drain_start;
+  logic [14:0]           drain_start;
   logic [1:0]            drain_slot;
-  logic [2:0]            drain_nprb;
+  logic [1:0][2:0]       drain_nprb;
   logic                  drain_qam16;
   logic [31:0]           drain_noise;
   logic [15:0]           drain_threshold;
-  logic [3:0]            drain_llr_shift;
+  logic [1:0][3:0]       drain_llr_shift;
   logic                  drain_done;
 
   logic                  ctx_start;
@@ -275,8 +275,8 @@ module pusch_rx #(
   logic [3:0]              est_symbol;
   logic [6:0]              est_pos;
   logic [LANE_BITS-1:0]    est_lane;
-  logic [32*LANES-1:0]     est_data;
-  logic [32*LANES-1:0]     est_h;
+  logic [1:0][32*LANES-1:0] est_data;
+  logic [2:0][32*LANES-1:0] est_h;
   logic                    est_fresh_acc;
   logic [3:0]              est_nshift;
   logic [3:0]              est_busy;
