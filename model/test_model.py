@@ -317,11 +317,11 @@ class Denominator(unittest.TestCase):
             self.assertLess(denominator, full, p)
             self.assertGreater(denominator, 1 << 27, p)
 
-        # without the numerator shift the eighth repetition would reach 2^32
+        # without the numerator shift the sixteenth repetition would reach 2^32
         d = 4 * 2 * 8192 * 8192
         total = 0
-        for count in range(8):
-            total = model.accumulate_denominator(total, model.satu(d, 32), count == 0)
+        for count in range(16):
+            total = model.accumulate_denominator(total, model.denominator_contribution(d, 0), count == 0)
         self.assertEqual(total, full)
 
         # hard decisions of the LLRs against the sent bits
