@@ -168,7 +168,7 @@ clean-flow:
 # it cannot run, and each has a -fails twin that passes only if the check fails on
 # a bad input from tests/cases.
 CHECKS_DIR := build/checks
-PROJECT_CHECKS := check-xprop check-fanout check-vt-share scan-flush
+PROJECT_CHECKS := check-xprop check-fanout check-vt-share scan-flush clock-report
 .PHONY: $(PROJECT_CHECKS) $(addsuffix -fails,$(PROJECT_CHECKS)) project-checks
 
 project-checks:
@@ -192,6 +192,27 @@ check-vt-share-fails:
 	mkdir -p $(CHECKS_DIR)
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $(CHECKS_DIR)/vt_share_bad.log 2>&1
 	grep "check_vt_share: FAIL: SLVT share" $(CHECKS_DIR)/vt_share_bad.log
+
+# Clock insertion delay and skew of the final design, one corner a session
+CLOCK_CORNERS := SS FF
+CLOCK_LIBS_SS := $(LIB_FILES)
+CLOCK_LIBS_FF := $(FAST_LIB_FILES)
+.PHONY: clock-report clock-report-fails $(addprefix clock-report-,$(CLOCK_CORNERS))
+clock-report: $(addprefix clock-report-,$(CLOCK_CORNERS))
+
+$(addprefix clock-report-,$(CLOCK_CORNERS)): clock-report-%: $(FINAL)
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_DESIGN=$(FINAL) CLOCK_CORNER=$* CLOCK_LIB_FILES="$(CLOCK_LIBS_$*)" timeout 900 \
+	    $(LAYOUT) -log $(CHECKS_DIR)/clock_$*.log scripts/clock_report.tcl > /dev/null 2>&1; \
+	    status=$$?; sed -n '/^clock_report: /,$$p' $(CHECKS_DIR)/clock_$*.log; exit $$status
+
+# A clock that reaches no register has no insertion delay: the report must fail.
+clock-report-fails:
+	mkdir -p $(CHECKS_DIR)
+	! CLOCK_DESIGN=tests/cases/clock_unreached.v CLOCK_TOP=clock_unreached CLOCK_SDC=tests/cases/clock_unreached.sdc \
+	    CLOCK_CORNER=SS CLOCK_LIB_FILES="$(LIB_FILES)" timeout 300 \
+	    $(LAYOUT) -log $(CHECKS_DIR)/clock_bad.log scripts/clock_report.tcl > /dev/null 2>&1
+	grep "clock_report: no latency or skew figures for clk_core" $(CHECKS_DIR)/clock_bad.log
 
 # Register fanout on the placed design
 check-fanout: $(PLACE)
