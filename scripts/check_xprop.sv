@@ -104,11 +104,15 @@ module check_xprop;
   // Both resets, then a run with every input low
   // Outputs are judged from a few register-port cycles into the reset, once
   // the synchronizers and the synchronous clears have taken hold.
-  // The resets fall at time 0, so that their asynchronous assertion acts on any start state.
+  // The resets fall at time 0 and take hold on the second or third edge of each
+  // clock. Until then the start state runs unreset, so the design's own
+  // assertions, which hold only for states reached from reset, are off.
   initial begin
+    $assertoff;
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     repeat (SETTLE_CYCLES) @(posedge clk_cfg);
+    $asserton;
     checking = 1'b1;
     repeat (RESET_CYCLES - SETTLE_CYCLES) @(posedge clk_cfg);
     @(negedge clk_core);
