@@ -242,7 +242,8 @@ that wrote a numerator or denominator word while the accumulators were not
 fresh, or an estimate word of its hop while that hop was not fresh, damages
 the image. The slot then stops taking subframes and the image is marked
 damaged until an ARM with fresh or a good load (see the interface description,
-section Commands).
+sections Commands and Busy intervals, for the outcome and the cycle the slot
+is free again).
 
 Drain
 ~~~~~
@@ -374,11 +375,14 @@ logic, so the tester drives every reset from the pins.
 
 Clock gates are ``clk_gate`` wrappers around the kit's integrated clock gate,
 with its test enable on ``scan_en``. The input path, the drain, the context port
-and each slot's wrapper registers are gated.
+and each slot's wrapper registers are gated, and the configuration banks of the
+drain, the IDFT and the demapper load through gates of their own.
 
 The registers that would drive more than 24 loads are copied in the RTL, one
 copy for each region they feed: the per-slot configuration, the slot owner
-selects, and the IDFT's stage and twiddle-address registers. The copies stay on
+selects, the drain's start pulse and configuration, the IDFT's stage and
+twiddle-address registers, and the multiplier operands of the estimator, the
+combiner and the normalization. The copies stay on
 the scan chains and are proved by equivalence.
 
 Scan uses 16 chains balanced to within one flop, stitched by location after
