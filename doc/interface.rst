@@ -265,8 +265,8 @@ accumulation: a numerator or denominator word while the accumulators were not
 fresh, or an estimate word of its hop while that hop was not fresh (while they
 are fresh, the first complete subframe overwrites such leftovers). The slot
 then sets ``SLOT_STATUS.damaged`` and ``ERRORS.damaged``, takes no further
-subframe, and returns to IDLE once the broken subframe's last memory access has
-been made, as after a final subframe. Repetitions done keeps its value. While
+subframe, and returns to IDLE after its last memory access, in the cycle that
+the table of busy intervals gives. Repetitions done keeps its value. While
 damaged is set, DRAIN and ARM without fresh are refused; ARM with fresh clears
 it, and a good load takes it from the image header. A store writes it into the
 header, so a damaged image stays damaged when it is loaded again.
