@@ -892,47 +892,49 @@ module pusch_rx_tb;
     image_t stored;
     int latency;
     int cut_beats;
-    int most;
     longint exec;
-    longint opened;
-    longint free_cycle;
+    longint base;
+    longint last_cycle;
+    longint stated;
     logic [31:0] status;
 
-    case_setup(2, "damaged_numerators", 0);
-    slot_status(2, status);
-    if (status[1:0] !== 2'(ACTIVE) || status[9] !== 1'b0 || status[5] !== 1'b0) begin
-      fail($sformatf("damaged numerators: STATUS %h before the cut, ACTIVE with old accumulators expected", status));
-    end
-    cut_beats = case_start(2, 1);
-    u_elem.open_cycles.delete();
-    case_push(2, 0, 2);
-
-    // IDLE and not busy soon after the closing subframe opens, as after a final subframe
-    while (u_elem.open_cycles.size() < 2) begin
-      step(1);
-    end
-    opened = u_elem.open_cycles[1];
-    most = ACTIVE_FREE_EDGE + 40;
-    free_cycle = 0;
-    while (free_cycle == 0) begin
+    // Two passes: STATUS is read one cycle before the stated end of the busy
+    // interval and then in its first cycle. The last beat of the cut subframe
+    // (subcarrier 29 of data symbol 6) lies inside the allocation, and the beat
+    // that breaks it comes within 15 cycles, so the interval ends 22 cycles after
+    // that last beat.
+    cut_beats = 8 * 72 + 30;
+    for (int pass = 0; pass < 2; pass++) begin
+      case_setup(2, "damaged_numerators", 0);
       slot_status(2, status);
-      if (status[2:0] === 3'b000) begin
-        free_cycle = u_cfg.exec_cycle;
-      end else if (cycle - opened > most + 200) begin
-        fatal($sformatf("damaged numerators: STATUS %h long after the cut", status));
+      if (status[1:0] !== 2'(ACTIVE) || status[9] !== 1'b0 || status[5] !== 1'b0) begin
+        fail($sformatf("damaged numerators: STATUS %h before the cut, ACTIVE with old accumulators expected", status));
       end
-    end
-    if (free_cycle - opened > most) begin
-      fail($sformatf("damaged numerators: slot free %0d cycles after the closing subframe opened", free_cycle - opened));
-    end
-    if (status[9] !== 1'b1 || status[4] !== 1'b1) begin
-      fail($sformatf("damaged numerators: STATUS %h after the cut, broken and damaged expected", status));
-    end
-    wait_stream(SUBFRAME_BEATS * 3 + 100, "damaged numerators");
-    step(20);
-    expect_case_counters(2, "damaged numerators");
-    if (case_param(2, P_DROPPED) != SUBFRAME_BEATS || cut_beats != 8 * 72 + 30) begin
-      fail("damaged numerators: the case is not a cut in data symbol 6 closed by a dropped subframe");
+      if (case_start(2, 1) != cut_beats || case_param(2, P_DROPPED) != SUBFRAME_BEATS) begin
+        fail("damaged numerators: the case is not a cut in data symbol 6 closed by a dropped subframe");
+      end
+      base = u_elem.taken;
+      case_push(2, 0, 2);
+      while (u_elem.taken < base + cut_beats) begin
+        step(1);
+      end
+      last_cycle = u_elem.last_taken_cycle;
+      stated = last_cycle + ACTIVE_FREE_EDGE;
+      u_cfg.read_at(slot_reg(2, R_STATUS), stated - 1 + pass, status);
+      if (pass == 0 && status[2:0] === 3'b000) begin
+        fail($sformatf("damaged numerators: STATUS %h in cycle %0d after the last beat of the cut subframe, busy expected",
+                       status, ACTIVE_FREE_EDGE - 1));
+      end
+      if (pass == 1 && (status[2:0] !== 3'b000 || status[9] !== 1'b1 || status[4] !== 1'b1)) begin
+        fail($sformatf("damaged numerators: STATUS %h in cycle %0d after the last beat of the cut subframe, IDLE, free, broken and damaged expected",
+                       status, ACTIVE_FREE_EDGE));
+      end
+      if (u_elem.open_cycles.size() == 0 || u_elem.open_cycles[$] - last_cycle > 15 || u_elem.open_cycles[$] < last_cycle) begin
+        fail("damaged numerators: the closing subframe did not open within 15 cycles of the cut");
+      end
+      wait_stream(SUBFRAME_BEATS * 3 + 100, "damaged numerators");
+      step(20);
+      expect_case_counters(2, "damaged numerators");
     end
 
     // Refused, stored with the damaged bit, loaded again still damaged
