@@ -205,6 +205,7 @@ module chan_est #(
   logic [RESULT_STAGE:7][LANE_BITS-1:0]  late_lane;
   logic                                  late_first_symbol;
   logic [2:0]                            late_k;
+  logic [2:0]                            late_k_copy;
   logic                                  dmrs_gclk_pipe;
 
   clk_gate u_pipe_gate (
@@ -229,13 +230,14 @@ module chan_est #(
     late_lane <= {late_lane[RESULT_STAGE-1:7], early_lane[6]};
     late_first_symbol <= !early_symbol[6][0];
     late_k <= early_fresh_hop[6] ? 3'd0 : early_k[6];
+    late_k_copy <= early_fresh_hop[6] ? 3'd0 : early_k[6];
   end
 
   // Selects of stages 5, 6 and 8 are copied, one copy for each group of about 16 bits
-  // that they steer.
+  // that they steer. The one-hot copies of k take their own source register.
   logic [1:0][1:0]                         dmrs_lane_copy;
   logic [4*LANE_GROUPS-1:0][LANE_BITS-1:0] lane_copy;
-  logic [LANES-1:0][3:0][2:0]              k_copy;
+  logic [LANES-1:0][5:0][2:0]              k_copy;
   logic [LANES-1:0][1:0][1:0][7:0]         k_hot_copy;
   logic [LANES-1:0][1:0]                   first_symbol_copy;
 
@@ -245,8 +247,8 @@ module chan_est #(
   end
 
   always_ff @(posedge dmrs_gclk_pipe) begin
-    k_copy <= {(4 * LANES){late_k}};
-    k_hot_copy <= {(4 * LANES){8'd1 << late_k}};
+    k_copy <= {(6 * LANES){late_k}};
+    k_hot_copy <= {(4 * LANES){8'd1 << late_k_copy}};
     first_symbol_copy <= {(2 * LANES){late_first_symbol}};
   end
 
@@ -342,21 +344,25 @@ module chan_est #(
     logic signed [15:0] h0_shift_q;
     logic signed [15:0] ls_shift_i;
     logic signed [15:0] ls_shift_q;
-    // Each copy of k feeds one half of a shift. The LS shifts take k one-hot,
-    // so a select bit drives one gate per result bit.
+    // Each copy of k feeds the low half or one upper quarter of a shift. The LS
+    // shifts take k one-hot, so a select bit drives one gate per result bit.
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [15:0] h0_shift_i_low;
+    logic signed [15:0] h0_shift_i_middle;
     logic signed [15:0] h0_shift_i_high;
     logic signed [15:0] h0_shift_q_low;
+    logic signed [15:0] h0_shift_q_middle;
     logic signed [15:0] h0_shift_q_high;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign h0_shift_i_low = h0_i8 >>> (k_copy[a][0] - 3'd1);
-    assign h0_shift_i_high = h0_i8 >>> (k_copy[a][2] - 3'd1);
+    assign h0_shift_i_middle = h0_i8 >>> (k_copy[a][2] - 3'd1);
+    assign h0_shift_i_high = h0_i8 >>> (k_copy[a][4] - 3'd1);
     assign h0_shift_q_low = h0_q8 >>> (k_copy[a][1] - 3'd1);
-    assign h0_shift_q_high = h0_q8 >>> (k_copy[a][3] - 3'd1);
-    assign h0_shift_i = {h0_shift_i_high[15:8], h0_shift_i_low[7:0]};
-    assign h0_shift_q = {h0_shift_q_high[15:8], h0_shift_q_low[7:0]};
+    assign h0_shift_q_middle = h0_q8 >>> (k_copy[a][3] - 3'd1);
+    assign h0_shift_q_high = h0_q8 >>> (k_copy[a][5] - 3'd1);
+    assign h0_shift_i = {h0_shift_i_high[15:12], h0_shift_i_middle[11:8], h0_shift_i_low[7:0]};
+    assign h0_shift_q = {h0_shift_q_high[15:12], h0_shift_q_middle[11:8], h0_shift_q_low[7:0]};
 
     always_comb begin
       ls_shift_i = '0;
