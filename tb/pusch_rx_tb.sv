@@ -1685,6 +1685,51 @@ module pusch_rx_tb;
     test_refusals();
     test_arm_mid_subframe();
     test_first_cycles();
+    test_stop_at_open();
+  endtask
+
+  // STOP placed from 8 cycles before to 14 cycles after the first beat of a
+  // subframe is taken, with no subframe open before it. Each time the subframe
+  // must either be taken and counted, the slot ending after it, or be dropped
+  // whole, and both must occur over the sweep.
+  task automatic test_stop_at_open();
+    logic [31:0] status;
+    logic [31:0] dropped;
+    longint exec;
+    longint origin;
+    int counted;
+    int discarded;
+
+    counted = 0;
+    discarded = 0;
+    configure(1, config_word(1, 0, 0, 0, 0, 0), 4095, 0, 0);
+    load_image(1, scenario_picture, 0, "STOP at a subframe start");
+    u_elem.gap_percent = 0;
+    for (int offset = -8; offset <= 14; offset++) begin
+      reg_write(A_DROPPED, 0);
+      command(OP_ARM, 1, 1'b1, exec);
+      origin = cycle + 30;
+      u_elem.hold_until = origin;
+      push_subframe(1, 0, 14);
+      command_at(OP_STOP, 1, 0, origin + offset);
+      wait_stream(3000, "STOP at a subframe start");
+      wait_idle(1, 400, "STOP at a subframe start");
+      slot_status(1, status);
+      reg_read(A_DROPPED, dropped);
+      expect_errors(0, "STOP at a subframe start");
+      if (status[27:16] == 12'd1 && dropped[15:0] == 16'd0 && status[4] == 1'b0) begin
+        counted++;
+      end else if (status[27:16] == 12'd0 && dropped[15:0] == 16'(SUBFRAME_BEATS) && status[4] == 1'b0) begin
+        discarded++;
+      end else begin
+        fail($sformatf("STOP %0d cycles from the first beat: STATUS %h and DROPPED %0d, the subframe neither counted nor dropped whole",
+                       offset, status, dropped[15:0]));
+      end
+    end
+    $display("STOP at a subframe start: %0d subframes counted, %0d dropped", counted, discarded);
+    if (counted == 0 || discarded == 0) begin
+      fail("STOP at a subframe start: the sweep did not reach both outcomes");
+    end
   endtask
 
   // Commands in the first cycle allowed. A scenario starts an operation on a slot
