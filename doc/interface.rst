@@ -258,7 +258,9 @@ it also clears the accumulators' fresh bit and the fresh bit of that hop. When
 repetitions done reaches R, or at the end of a subframe with stop pending, the
 slot stops taking subframes and returns to IDLE once its last memory access has
 been made. A broken subframe changes neither count nor fresh bits, and ends a
-pending stop like a complete one.
+pending stop like a complete one. When STOP meets no open subframe, a subframe
+whose first beat is checked in the two cycles before the slot ends is taken
+whole, and the slot ends after it; one checked later is dropped whole.
 
 A broken subframe damages the image when it wrote a word that holds an
 accumulation: a numerator or denominator word while the accumulators were not
@@ -303,9 +305,9 @@ Resets
 Each reset pin is asynchronous to the block's clocks. It is sampled by a
 two-flop synchronizer in every domain that it resets, and both its assertion
 and its release take effect on a rising edge of that domain's clock: the
-domain's logic and its port gates enter reset together on the second or third
-rising edge after the pin falls, and leave it on the second or third rising
-edge after the pin rises. The clock must run while the pin is low, and the pin
+domain's logic and its port gates enter reset together with the third rising
+edge after the pin falls, and leave it with the third rising edge after the
+pin rises, one edge later in either case when the first sample misses. The clock must run while the pin is low, and the pin
 must stay low for at least three cycles of every clock that it resets
 (``rst_cfg_n``: three ``clk_cfg`` cycles). A reset of one domain alone returns
 that domain to its reset state while the other keeps running.
