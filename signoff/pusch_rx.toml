@@ -34,9 +34,9 @@ reason = "register port request and acknowledge levels, each through sync_2ff"
 
 [[crossing]]
 scheme = "other"
-from = ["u_cfg_port.wdata_held"]
+from = ["u_cfg_port.*"]
 to = ["scan_out*"]
-reason = "a scan output shows the last flop of its chain, which the tester reads only in shift mode; one chain ends on the clk_cfg flops of the register port"
+reason = "a scan output shows the last flop of its chain, which the tester reads only in shift mode; one chain ends on a clk_cfg flop of the register port, which one the stitching by location decides"
 
 [[crossing]]
 scheme = "qualified"
