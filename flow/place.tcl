@@ -16,7 +16,13 @@ source flow/scan_chains.tcl
 # get their buffer trees here.
 buffer_ports
 estimate_parasitics -placement
+# Layout holds test_mode low by case analysis, and the repair leaves a constant
+# net alone; this one reaches the reset synchronizers across the die, so it is
+# let free for the repair. It gets no buffer of its own at the port either.
+unset_case_analysis [get_ports test_mode]
+insert_buffer -net [get_nets test_mode] -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 connect_supplies
 
 # Legal rows
