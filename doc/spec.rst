@@ -382,8 +382,11 @@ The registers that would drive more than 24 loads are copied in the RTL, one
 copy for each region they feed: the per-slot configuration, the slot owner
 selects, the drain's start pulse and configuration, the IDFT's stage and
 twiddle-address registers, and the multiplier operands of the estimator, the
-combiner and the normalization. The copies stay on
-the scan chains and are proved by equivalence.
+combiner, the normalization and the IDFT's first stage. The combiner's and
+the first stage's products are formed as four byte products, with a copy of
+each operand for each byte of the other, and the estimator's are split over
+the bytes of the DMRS value, with a copy of the sample for each. The copies
+stay on the scan chains and are proved by equivalence.
 
 Scan uses 16 chains balanced to within one flop, stitched by location after
 the first global placement. The reset synchronizers are the only non-scan

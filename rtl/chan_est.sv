@@ -46,8 +46,8 @@ module chan_est #(
   output logic [3:0]            out_symbol,
   output logic [6:0]            out_pos,
   output logic [LANE_BITS-1:0]  out_lane,
-  output logic [1:0][LANE_WIDTH-1:0] out_data,
-  output logic [2:0][LANE_WIDTH-1:0] out_h,
+  output logic [3:0][LANE_WIDTH-1:0] out_data,
+  output logic [4:0][LANE_WIDTH-1:0] out_h,
   output logic                  out_fresh_acc,
   output logic [3:0]            out_nshift,
 
@@ -95,6 +95,8 @@ module chan_est #(
   logic [6:1]                 early_data;
   logic [6:1][LANE_WIDTH-1:0] early_y;
   logic [LANE_WIDTH-1:0]      cross_y;
+  logic [LANE_WIDTH-1:0]      sample_twin;
+  logic [LANE_WIDTH-1:0]      cross_twin;
   logic [6:1][1:0]            early_slot;
   logic [6:1]                 early_hop;
   logic [6:1][3:0]            early_symbol;
@@ -126,6 +128,8 @@ module chan_est #(
   always_ff @(posedge early_gclk) begin
     early_y <= {early_y[5:1], in_data};
     cross_y <= early_y[4];
+    sample_twin <= early_y[4];
+    cross_twin <= early_y[4];
     early_slot <= {early_slot[5:1], in_slot};
     early_hop <= {early_hop[5:1], in_hop};
     early_symbol <= {early_symbol[5:1], in_symbol};
@@ -204,7 +208,7 @@ module chan_est #(
   logic [RESULT_STAGE:7][6:0]            late_pos;
   logic [RESULT_STAGE:7][LANE_BITS-1:0]  late_lane;
   logic                                  late_first_symbol;
-  logic [2:0]                            late_k;
+  logic [LANES-1:0][2:0]                 late_k;
   logic [2:0]                            late_k_copy;
   logic                                  dmrs_gclk_pipe;
 
@@ -229,25 +233,32 @@ module chan_est #(
     late_pos <= {late_pos[RESULT_STAGE-1:7], early_pos[6]};
     late_lane <= {late_lane[RESULT_STAGE-1:7], early_lane[6]};
     late_first_symbol <= !early_symbol[6][0];
-    late_k <= early_fresh_hop[6] ? 3'd0 : early_k[6];
+    late_k <= {LANES{early_fresh_hop[6] ? 3'd0 : early_k[6]}};
     late_k_copy <= early_fresh_hop[6] ? 3'd0 : early_k[6];
   end
 
   // Selects of stages 5, 6 and 8 are copied, one copy for each group of about 16 bits
-  // that they steer. The one-hot copies of k take their own source register.
+  // that they steer. The copies of k take a source register for each antenna,
+  // and the one-hot copies one of their own.
   logic [1:0][1:0]                         dmrs_lane_copy;
-  logic [4*LANE_GROUPS-1:0][LANE_BITS-1:0] lane_copy;
+  logic [6*LANE_GROUPS-1:0][LANE_BITS-1:0] lane_copy;
+  logic [LANE_BITS-1:0]                    early_lane_copy;
   logic [LANES-1:0][5:0][2:0]              k_copy;
   logic [LANES-1:0][1:0][1:0][7:0]         k_hot_copy;
   logic [LANES-1:0][1:0]                   first_symbol_copy;
 
+  // the lane of stage 5 has a twin, the source of half of the lane copies
   always_ff @(posedge early_gclk) begin
     dmrs_lane_copy <= {2{early_pos[4][1:0]}};
-    lane_copy <= {(4 * LANE_GROUPS){early_lane[5]}};
+    early_lane_copy <= early_lane[4];
+    lane_copy[3*LANE_GROUPS-1:0] <= {(3 * LANE_GROUPS){early_lane[5]}};
+    lane_copy[6*LANE_GROUPS-1:3*LANE_GROUPS] <= {(3 * LANE_GROUPS){early_lane_copy}};
   end
 
   always_ff @(posedge dmrs_gclk_pipe) begin
-    k_copy <= {(6 * LANES){late_k}};
+    for (int a = 0; a < LANES; a++) begin
+      k_copy[a] <= {6{late_k[a]}};
+    end
     k_hot_copy <= {(4 * LANES){8'd1 << late_k_copy}};
     first_symbol_copy <= {(2 * LANES){late_first_symbol}};
   end
@@ -259,6 +270,17 @@ module chan_est #(
   assign dmrs_i = dmrs_word[32 * dmrs_lane_copy[0] +: 16];
   assign dmrs_q = dmrs_word[32 * dmrs_lane_copy[1] + 16 +: 16];
 
+  // Each product is split over the low byte of g (unsigned) and its high byte
+  // (signed), and each half takes its own copy of the sample, so that a
+  // sample bit drives half of the partial products.
+  function automatic logic [31:0] multiply(input logic [15:0] g, input logic [15:0] y_low, input logic [15:0] y_high);
+    logic [31:0] low_part;
+    logic [31:0] high_part;
+    low_part = 32'(signed'(y_low) * signed'({1'b0, g[7:0]}));
+    high_part = 32'(signed'(y_high) * signed'(g[15:8]));
+    return low_part + (high_part << 8);
+  endfunction
+
   // per antenna: LS = sat(rnd(y g, 15)), then the filter step
   logic [LANE_WIDTH-1:0] result;
 
@@ -267,6 +289,10 @@ module chan_est #(
     logic signed [15:0] y_q;
     logic signed [15:0] y_cross_i;
     logic signed [15:0] y_cross_q;
+    logic signed [15:0] twin_i;
+    logic signed [15:0] twin_q;
+    logic signed [15:0] twin_cross_i;
+    logic signed [15:0] twin_cross_q;
     logic signed [31:0] product_ii;
     logic signed [31:0] product_qq;
     logic signed [31:0] product_iq;
@@ -297,13 +323,17 @@ module chan_est #(
     assign y_q = early_y[5][32 * a + 16 +: 16];
     assign y_cross_i = cross_y[32 * a +: 16];
     assign y_cross_q = cross_y[32 * a + 16 +: 16];
+    assign twin_i = sample_twin[32 * a +: 16];
+    assign twin_q = sample_twin[32 * a + 16 +: 16];
+    assign twin_cross_i = cross_twin[32 * a +: 16];
+    assign twin_cross_q = cross_twin[32 * a + 16 +: 16];
 
-    // stage 5: products, the cross products from the sample's copy
+    // stage 5: products, the cross products from the sample's copies
     always_ff @(posedge dmrs_gclk_pipe) begin
-      product_ii <= y_i * dmrs_i;
-      product_qq <= y_q * dmrs_q;
-      product_iq <= y_cross_i * dmrs_q;
-      product_qi <= y_cross_q * dmrs_i;
+      product_ii <= multiply(dmrs_i, y_i, twin_i);
+      product_qq <= multiply(dmrs_q, y_q, twin_q);
+      product_iq <= multiply(dmrs_q, y_cross_i, twin_cross_i);
+      product_qi <= multiply(dmrs_i, y_cross_q, twin_cross_q);
     end
 
     // stage 6: complex sum, and the old estimate of the lane
@@ -498,8 +528,8 @@ module chan_est #(
     out_symbol <= early_symbol[6];
     out_pos <= early_pos[6];
     out_lane <= early_lane[6];
-    out_data <= {2{early_y[6]}};
-    for (int c = 0; c < 3; c++) begin
+    out_data <= {4{early_y[6]}};
+    for (int c = 0; c < 5; c++) begin
       for (int g = 0; g < LANE_GROUPS; g++) begin
         out_h[c][16 * g +: 16] <= estimate_word[LANE_WIDTH * lane_copy[(c + 1) * LANE_GROUPS + g] + 16 * g +: 16];
       end

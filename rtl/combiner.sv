@@ -20,8 +20,8 @@ module combiner #(
   input  logic [3:0]            in_symbol,
   input  logic [6:0]            in_pos,
   input  logic [LANE_BITS-1:0]  in_lane,
-  input  logic [1:0][LANE_WIDTH-1:0] in_data,
-  input  logic [2:0][LANE_WIDTH-1:0] in_h,
+  input  logic [3:0][LANE_WIDTH-1:0] in_data,
+  input  logic [4:0][LANE_WIDTH-1:0] in_h,
   input  logic                  in_fresh_acc,
   input  logic [3:0]            in_nshift,
 
@@ -88,37 +88,54 @@ module combiner #(
   );
 
   // stage 1: products of every antenna of the lane
-  // Samples and estimates come in copies: copy 0 for the direct products, copy 1
-  // for the cross products and copy 2 of the estimates for the squares.
+  // Samples and estimates come in copies: copies 0 and 1 for the direct
+  // products, 2 and 3 for the cross products and copy 4 of the estimates for
+  // the squares.
   logic [LANES-1:0][1:0][31:0] numerator_product;
   logic [LANES-1:0][1:0][31:0] numerator_product_cross;
   logic [LANES-1:0][1:0][31:0] square;
 
-  for (genvar a = 0; a < LANES; a++) begin : g_antenna
-    logic signed [15:0] h_i [3];
-    logic signed [15:0] h_q [3];
-    logic signed [15:0] y_i [2];
-    logic signed [15:0] y_q [2];
+  // Each product is split into four byte products, a low byte unsigned and a
+  // high byte signed, and each operand comes in two copies, one for each byte
+  // of the other, so that an operand bit drives one quarter of the partial
+  // products. The sum is exact, since the product fits in 32 bits.
+  function automatic logic [31:0] multiply(input logic [1:0][15:0] h, input logic [1:0][15:0] y);
+    logic [31:0] low_low;
+    logic [31:0] low_high;
+    logic [31:0] high_low;
+    logic [31:0] high_high;
+    low_low = 32'({8'd0, h[0][7:0]} * {8'd0, y[0][7:0]});
+    low_high = 32'(signed'({1'b0, h[1][7:0]}) * signed'(y[0][15:8]));
+    high_low = 32'(signed'(h[0][15:8]) * signed'({1'b0, y[1][7:0]}));
+    high_high = 32'(signed'(h[1][15:8]) * signed'(y[1][15:8]));
+    return low_low + (low_high << 8) + (high_low << 8) + (high_high << 16);
+  endfunction
 
-    for (genvar c = 0; c < 3; c++) begin : g_h_copy
+  for (genvar a = 0; a < LANES; a++) begin : g_antenna
+    logic [4:0][15:0]   h_i;
+    logic [4:0][15:0]   h_q;
+    logic [3:0][15:0]   y_i;
+    logic [3:0][15:0]   y_q;
+
+    for (genvar c = 0; c < 5; c++) begin : g_h_copy
       assign h_i[c] = in_h[c][32 * a +: 16];
       assign h_q[c] = in_h[c][32 * a + 16 +: 16];
     end
-    for (genvar c = 0; c < 2; c++) begin : g_y_copy
+    for (genvar c = 0; c < 4; c++) begin : g_y_copy
       assign y_i[c] = in_data[c][32 * a +: 16];
       assign y_q[c] = in_data[c][32 * a + 16 +: 16];
     end
 
     always_ff @(posedge pipe_gclk) begin
-      numerator_product[a][0] <= h_i[0] * y_i[0];
-      numerator_product[a][1] <= h_q[0] * y_q[0];
-      numerator_product_cross[a][0] <= h_i[1] * y_q[1];
-      numerator_product_cross[a][1] <= h_q[1] * y_i[1];
+      numerator_product[a][0] <= multiply(h_i[1:0], y_i[1:0]);
+      numerator_product[a][1] <= multiply(h_q[1:0], y_q[1:0]);
+      numerator_product_cross[a][0] <= multiply(h_i[3:2], y_q[3:2]);
+      numerator_product_cross[a][1] <= multiply(h_q[3:2], y_i[3:2]);
     end
 
     always_ff @(posedge denominator_gclk) begin
-      square[a][0] <= h_i[2] * h_i[2];
-      square[a][1] <= h_q[2] * h_q[2];
+      square[a][0] <= signed'(h_i[4]) * signed'(h_i[4]);
+      square[a][1] <= signed'(h_q[4]) * signed'(h_q[4]);
     end
   end
 
@@ -399,10 +416,10 @@ module combiner #(
   logic [127:0] new_denominator;
 
   // The fresh and write selects of stages 5 and 6 are copied, one copy for each
-  // group of 16 bits.
+  // group of 16 bits, and the write data select one for each byte.
   logic [7:0] fresh_copy;
   logic [7:0] denominator_fresh_copy;
-  logic [7:0] pending_copy;
+  logic [15:0] pending_copy;
 
   always_ff @(posedge pipe_gclk) begin
     fresh_copy <= {8{fresh[4]}};
@@ -454,7 +471,7 @@ module combiner #(
   end
 
   always_ff @(posedge clk) begin
-    pending_copy <= {8{group_done && group_first_symbol}};
+    pending_copy <= {16{group_done && group_first_symbol}};
     if (group_done) begin
       denominator_fresh_copy <= {8{fresh[5]}};
       denominator_slot <= slot[5];
@@ -475,8 +492,8 @@ module combiner #(
   );
 
   always_ff @(posedge write_gclk) begin
-    for (int g = 0; g < 8; g++) begin
-      num_wdata[16 * g +: 16] <= pending_copy[g] ? new_denominator[16 * g +: 16] : new_numerator[16 * g +: 16];
+    for (int g = 0; g < 16; g++) begin
+      num_wdata[8 * g +: 8] <= pending_copy[g] ? new_denominator[8 * g +: 8] : new_numerator[8 * g +: 8];
     end
   end
 

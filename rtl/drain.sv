@@ -306,11 +306,11 @@ module drain (
   );
 
   // normalizing multiply
-  logic [10:0][15:0] x_i;
-  logic [10:0][15:0] x_q;
+  logic [20:0][15:0] x_i;
+  logic [20:0][15:0] x_q;
 
   normalize #(
-    .COPIES (11)
+    .COPIES (21)
   ) u_normalize (
     .clk   (run_clk),
     .num_i (signed'(~num_delay[7][15:0])),

@@ -8,8 +8,8 @@ module idft (
   input  logic [2:0]         nprb,
   input  logic [4:0]         early_valid,
   input  logic               x_valid,
-  input  logic [10:0][15:0]  x_i,
-  input  logic [10:0][15:0]  x_q,
+  input  logic [20:0][15:0]  x_i,
+  input  logic [20:0][15:0]  x_q,
   output logic signed [15:0] z_i,
   output logic signed [15:0] z_q,
   input  logic               pair_shift,
@@ -101,7 +101,7 @@ module idft (
   logic        m1_end;
   logic        m2_valid;
   logic        m2_end;
-  logic [11:0] m2_last;
+  logic [19:0] m2_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -117,13 +117,13 @@ module idft (
       m1_end <= x_valid && x_end;
       m2_valid <= m1_valid;
       m2_end <= m1_end;
-      m2_last <= {12{m1_last}};
+      m2_last <= {20{m1_last}};
     end
   end
 
   // twiddles
-  logic [1:0][15:0] w_cos [1:ROWS-1];
-  logic [1:0][15:0] w_sin [1:ROWS-1];
+  logic [3:0][15:0] w_cos [1:ROWS-1];
+  logic [3:0][15:0] w_sin [1:ROWS-1];
 
   for (genvar r = 1; r < ROWS; r++) begin : g_twiddle
     idft_twiddle u_twiddle (
@@ -167,8 +167,8 @@ module idft (
     idft_mac u_mac (
       .clk       (run_clk),
       .ring_clk  (row_ring_clk),
-      .x_i       (x_i[2*r:2*r-1]),
-      .x_q       (x_q[2*r:2*r-1]),
+      .x_i       (x_i[4*r:4*r-3]),
+      .x_q       (x_q[4*r:4*r-3]),
       .w_cos     (w_cos[r]),
       .w_sin     (w_sin[r]),
       .first     (x_first),

@@ -37,8 +37,8 @@ module idft_engine12 (
   logic signed [17:0] base_q [2];
   logic signed [18:0] pair_sum_i [2];
   logic signed [18:0] pair_sum_q [2];
-  logic signed [18:0] pair_diff_i;
-  logic signed [18:0] pair_diff_q;
+  logic signed [18:0] pair_diff_i [2];
+  logic signed [18:0] pair_diff_q [2];
   logic signed [35:0] sum_full_i;
   logic signed [35:0] sum_full_q;
   logic signed [35:0] sum_half_i;
@@ -184,8 +184,10 @@ module idft_engine12 (
     pair_sum_i[1] <= 19'(pick_i[1]) + 19'(pick_i[2]);
     pair_sum_q[0] <= 19'(pick_q[1]) + 19'(pick_q[2]);
     pair_sum_q[1] <= 19'(pick_q[1]) + 19'(pick_q[2]);
-    pair_diff_i <= 19'(pick_i[1]) - 19'(pick_i[2]);
-    pair_diff_q <= 19'(pick_q[1]) - 19'(pick_q[2]);
+    pair_diff_i[0] <= 19'(pick_i[1]) - 19'(pick_i[2]);
+    pair_diff_i[1] <= 19'(pick_i[1]) - 19'(pick_i[2]);
+    pair_diff_q[0] <= 19'(pick_q[1]) - 19'(pick_q[2]);
+    pair_diff_q[1] <= 19'(pick_q[1]) - 19'(pick_q[2]);
     for (int c = 0; c < 4; c++) begin
       for (int p = 0; p < PARTS; p++) begin
         combine_third[c][p] <= third[c / 2][1:0];
@@ -204,10 +206,10 @@ module idft_engine12 (
   assign sum_full_q = (36'(pair_sum_q[0]) <<< 15) - 36'(pair_sum_q[1]);
   assign sum_half_i = -(36'(pair_sum_i[1]) <<< 14);
   assign sum_half_q = -(36'(pair_sum_q[1]) <<< 14);
-  assign diff_plus_i = 36'(pair_diff_q) * 36'sd28377;
-  assign diff_plus_q = 36'(pair_diff_i) * 36'sd28377;
-  assign diff_minus_i = 36'(pair_diff_q) * -36'sd28377;
-  assign diff_minus_q = 36'(pair_diff_i) * -36'sd28377;
+  assign diff_plus_i = 36'(pair_diff_q[0]) * 36'sd28377;
+  assign diff_plus_q = 36'(pair_diff_i[0]) * 36'sd28377;
+  assign diff_minus_i = 36'(pair_diff_q[1]) * -36'sd28377;
+  assign diff_minus_q = 36'(pair_diff_i[1]) * -36'sd28377;
 
   always_ff @(posedge data_clk) begin
     for (int p = 0; p < PARTS; p++) begin

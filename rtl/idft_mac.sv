@@ -2,10 +2,10 @@
 module idft_mac (
   input  logic               clk,
   input  logic               ring_clk,
-  input  logic [1:0][15:0]   x_i,
-  input  logic [1:0][15:0]   x_q,
-  input  logic [1:0][15:0]   w_cos,
-  input  logic [1:0][15:0]   w_sin,
+  input  logic [3:0][15:0]   x_i,
+  input  logic [3:0][15:0]   x_q,
+  input  logic [3:0][15:0]   w_cos,
+  input  logic [3:0][15:0]   w_sin,
   input  logic               first,
   input  logic               used,
   input  logic [47:0]        chain_in,
@@ -37,22 +37,35 @@ module idft_mac (
   logic signed [34:0] sum_i;
   logic signed [34:0] sum_q;
 
-  // The sign bit of X is taken apart as a subtraction of W x 2^15, so it
-  // drives one row of the multiplier instead of the sign extension of all.
-  function automatic logic signed [30:0] multiply(input logic [15:0] x, input logic [15:0] w);
-    logic signed [30:0] low_part;
-    logic signed [30:0] sign_part;
-    low_part = 31'(signed'({1'b0, x[14:0]}) * signed'(w));
-    sign_part = x[15] ? 31'(signed'(w)) <<< 15 : 31'sd0;
-    return low_part - sign_part;
+  // Each product is split into four byte products, and each operand comes
+  // in two copies, one for each byte of the other, so that an operand bit
+  // drives one quarter of the partial products. The sign bits are taken
+  // apart as subtractions, so each drives one row instead of the sign
+  // extension of all. The sum is exact modulo 2^31, as before the split.
+  function automatic logic signed [30:0] multiply(input logic [1:0][15:0] x, input logic [1:0][15:0] w);
+    logic signed [30:0] low_low;
+    logic signed [30:0] low_high;
+    logic signed [30:0] high_low;
+    logic signed [30:0] high_high;
+    logic signed [30:0] x_sign;
+    logic signed [30:0] w_sign;
+    logic               both_signs;
+    low_low = 31'({8'd0, x[0][7:0]} * {8'd0, w[0][7:0]});
+    low_high = 31'({8'd0, x[1][7:0]} * {9'd0, w[0][14:8]});
+    high_low = 31'({9'd0, x[0][14:8]} * {8'd0, w[1][7:0]});
+    high_high = 31'({9'd0, x[1][14:8]} * {9'd0, w[1][14:8]});
+    x_sign = x[0][15] ? 31'(w[1][14:0]) <<< 15 : 31'sd0;
+    w_sign = w[0][15] ? 31'(x[1][14:0]) <<< 15 : 31'sd0;
+    both_signs = x[1][15] && w[1][15];
+    return low_low + (low_high <<< 8) + (high_low <<< 8) + (high_high <<< 16) - x_sign - w_sign + (31'(both_signs) <<< 30);
   endfunction
 
   // products
   always_ff @(posedge clk) begin
-    product_ic <= multiply(x_i[0], w_cos[0]);
-    product_qs <= multiply(x_q[0], w_sin[0]);
-    product_is <= multiply(x_i[1], w_sin[1]);
-    product_qc <= multiply(x_q[1], w_cos[1]);
+    product_ic <= multiply(x_i[1:0], w_cos[1:0]);
+    product_qs <= multiply(x_q[1:0], w_sin[1:0]);
+    product_is <= multiply(x_i[3:2], w_sin[3:2]);
+    product_qc <= multiply(x_q[3:2], w_cos[3:2]);
     first_copy <= {4{first}};
     used_copy <= {4{used}};
   end

@@ -1,7 +1,7 @@
 // First-stage rounding and the transposing buffer between the IDFT stages
 module idft_tbank (
   input  logic [5:0]              row_clk,
-  input  logic [11:0]             write,
+  input  logic [19:0]             write,
   input  logic [11:0]             shift_one,
   input  logic signed [18:0]      sum0_i,
   input  logic signed [18:0]      sum0_q,
@@ -36,9 +36,11 @@ module idft_tbank (
     return scaled[15:0];
   endfunction
 
-  // row 0 holds sums of X, and its twiddle is 32767 throughout
-  assign rounded[0] = {round_stage(36'(sum0_q) * 36'sd32767, shift_one[1]),
-                       round_stage(36'(sum0_i) * 36'sd32767, shift_one[0])};
+  // Row 0 holds sums of X, and its twiddle is 32767 throughout. The product
+  // is written as a shift and a subtraction, because synthesis otherwise
+  // adds fifteen shifted copies and a sum bit drives far too many adders.
+  assign rounded[0] = {round_stage((36'(sum0_q) <<< 15) - 36'(sum0_q), shift_one[1]),
+                       round_stage((36'(sum0_i) <<< 15) - 36'(sum0_i), shift_one[0])};
 
   for (genvar r = 1; r < ROWS; r++) begin : g_round
     assign rounded[r] = {round_stage(36'(signed'(acc_q[r-1])), shift_one[2*r+1]),
@@ -50,20 +52,38 @@ module idft_tbank (
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic [31:0] entry [DEPTH];
+    logic [3:0]  take;
+
+    // the last row takes its own sums at every shift
+    if (r == ROWS - 1) begin : g_last
+      assign take = '1;
+    end else begin : g_inner
+      assign take = write[4*r +: 4];
+    end
 
     always_ff @(posedge row_clk[r]) begin
       for (int k = 0; k < DEPTH - 1; k++) begin
         entry[k] <= ~entry[k+1];
       end
-      if (r == ROWS - 1 || write[2*r]) begin
-        entry[DEPTH-1][15:0] <= rounded[r][15:0];
+      if (take[0]) begin
+        entry[DEPTH-1][7:0] <= rounded[r][7:0];
       end else begin
-        entry[DEPTH-1][15:0] <= row_head[(r + 1) % ROWS][15:0];
+        entry[DEPTH-1][7:0] <= row_head[(r + 1) % ROWS][7:0];
       end
-      if (r == ROWS - 1 || write[2*r+1]) begin
-        entry[DEPTH-1][31:16] <= rounded[r][31:16];
+      if (take[1]) begin
+        entry[DEPTH-1][15:8] <= rounded[r][15:8];
       end else begin
-        entry[DEPTH-1][31:16] <= row_head[(r + 1) % ROWS][31:16];
+        entry[DEPTH-1][15:8] <= row_head[(r + 1) % ROWS][15:8];
+      end
+      if (take[2]) begin
+        entry[DEPTH-1][23:16] <= rounded[r][23:16];
+      end else begin
+        entry[DEPTH-1][23:16] <= row_head[(r + 1) % ROWS][23:16];
+      end
+      if (take[3]) begin
+        entry[DEPTH-1][31:24] <= rounded[r][31:24];
+      end else begin
+        entry[DEPTH-1][31:24] <= row_head[(r + 1) % ROWS][31:24];
       end
     end
 

@@ -1,6 +1,6 @@
 // Normalizing multiply X = sat(rnd(numerator x r x 2^12, e), 16), in three stages
 module normalize #(
-  parameter int COPIES = 11
+  parameter int COPIES = 21
 ) (
   input  logic               clk,
   input  logic signed [15:0] num_i,
@@ -25,14 +25,18 @@ module normalize #(
   endfunction
 
   // each part of the shifted value takes its own copy of the shift amount
-  function automatic logic signed [15:0] scale(input logic signed [32:0] value, input logic [4:0] shift [6]);
+  function automatic logic signed [15:0] scale(input logic signed [32:0] value, input logic [4:0] shift [10]);
     logic signed [32:0] shifted;
-    shifted[4:0] = 5'(value >>> shift[0]);
-    shifted[8:5] = 4'((value >>> shift[1]) >>> 5);
-    shifted[12:9] = 4'((value >>> shift[2]) >>> 9);
-    shifted[16:13] = 4'((value >>> shift[3]) >>> 13);
-    shifted[24:17] = 8'((value >>> shift[4]) >>> 17);
-    shifted[32:25] = 8'((value >>> shift[5]) >>> 25);
+    shifted[2:0] = 3'(value >>> shift[0]);
+    shifted[4:3] = 2'((value >>> shift[1]) >>> 3);
+    shifted[6:5] = 2'((value >>> shift[2]) >>> 5);
+    shifted[8:7] = 2'((value >>> shift[3]) >>> 7);
+    shifted[10:9] = 2'((value >>> shift[4]) >>> 9);
+    shifted[12:11] = 2'((value >>> shift[5]) >>> 11);
+    shifted[14:13] = 2'((value >>> shift[6]) >>> 13);
+    shifted[16:15] = 2'((value >>> shift[7]) >>> 15);
+    shifted[24:17] = 8'((value >>> shift[8]) >>> 17);
+    shifted[32:25] = 8'((value >>> shift[9]) >>> 25);
     if (shifted > 33'sd32767) begin
       return 16'sh7fff;
     end else if (shifted < -33'sd32768) begin
@@ -67,19 +71,19 @@ module normalize #(
   // rounding bias
   logic signed [32:0] biased_i;
   logic signed [32:0] biased_q;
-  logic [4:0]         shift_2_i [6];
-  logic [4:0]         shift_2_q [6];
+  logic [4:0]         shift_2_i [10];
+  logic [4:0]         shift_2_q [10];
 
   always_ff @(posedge clk) begin
     biased_i <= bias(product_i, shift_1[0]);
     biased_q <= bias(product_q, shift_1[1]);
-    for (int c = 0; c < 6; c++) begin
+    for (int c = 0; c < 10; c++) begin
       shift_2_i[c] <= shift_1[2];
       shift_2_q[c] <= shift_1[3];
     end
   end
 
-  // shift and saturation, one copy of X for each IDFT row
+  // shift and saturation, two copies of X for each IDFT product
   logic [15:0] scaled_i;
   logic [15:0] scaled_q;
 

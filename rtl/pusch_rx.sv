@@ -275,8 +275,8 @@ module pusch_rx #(
   logic [3:0]              est_symbol;
   logic [6:0]              est_pos;
   logic [LANE_BITS-1:0]    est_lane;
-  logic [1:0][32*LANES-1:0] est_data;
-  logic [2:0][32*LANES-1:0] est_h;
+  logic [3:0][32*LANES-1:0] est_data;
+  logic [4:0][32*LANES-1:0] est_h;
   logic                    est_fresh_acc;
   logic [3:0]              est_nshift;
   logic [3:0]              est_busy;
