@@ -310,7 +310,8 @@ edge after the pin falls, and leave it with the third rising edge after the
 pin rises, one edge later in either case when the first sample misses. The clock must run while the pin is low, and the pin
 must stay low for at least three cycles of every clock that it resets
 (``rst_cfg_n``: three ``clk_cfg`` cycles). A reset of one domain alone returns
-that domain to its reset state while the other keeps running.
+that domain to its reset state while the other keeps running. At power-up the
+outputs are undefined until the reset has taken hold.
 
 A core reset returns every slot to IDLE with its image invalid, returns
 CONFIG, REPS, NOISE and THRESHOLD to zero, clears the counters and error bits, discards beats in flight and ends any drain, load or

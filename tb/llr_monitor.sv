@@ -98,7 +98,8 @@ module llr_monitor #(
     if (checking && $isunknown(llr_valid)) begin
       fail("llr_valid unknown");
     end
-    if (llr_valid === 1'b1) begin
+    // Before the first reset has taken hold the outputs are undefined
+    if (checking && llr_valid === 1'b1) begin
       if (!active) begin
         fail($sformatf("beat %h outside a drain", llr_data));
       end else begin

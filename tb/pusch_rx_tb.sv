@@ -2077,6 +2077,8 @@ module pusch_rx_tb;
     rst_core_n = 1'b1;
     step(6);
     checking = 1'b1;
+    // Outputs before the reset took hold are undefined: no store beat counts
+    u_store.clear();
     started = 1;
 
     wait (finished || stopped);
