@@ -30,6 +30,13 @@ foreach net [$block getNets] {
 # stand in the routed rows are neither moved nor taken out.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -start_incremental
+# Every mode holds test_mode constant, so no repair sees the slew of its net from
+# the west pin to the reset synchronizers; it is let free for the electrical
+# repair alone, on the routed wires.
+set_mode func
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -skip_remap -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_cell_moves -skip_placing_again -copy_registers off
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves \
