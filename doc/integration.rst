@@ -49,8 +49,7 @@ session reads the functional constraints without ``set_driving_cell``, so that
 the top's own drivers are not counted twice. The models carry the clock tree's
 delay as a clock tree path, so a top times them with propagated clocks, and
 they hold no derate, since the top applies its own. Exceptions that name an
-end point, such as the bound from the resets to the register port's outputs,
-are left out of the models and must be stated again at the top. The SRAMs
+end point are left out of the models and must be stated again at the top. The SRAMs
 inside have a typical-only Liberty, so every SRAM figure in the views is an
 estimate.
 
@@ -92,9 +91,13 @@ crosses between them, inside the block, so the SoC needs no synchronizer at
 the boundary. Port budgets count from the mean arrival of the clock at the
 block's port registers: 320 ps for the element stream, 355 ps for the LLR
 output, 445 ps for the context ports and 1.8 ns for the register port, each
-the external share of a period. Ready and valid outputs fall as soon as their
-domain's reset asserts. Both resets are active low and may be asserted at any
-time; each is released through a synchronizer in its own domain.
+the external share of a period. Both resets are active low and may change at
+any time. Each is sampled by a two-flop synchronizer in every domain that it
+resets, for assertion and release alike, so the domain and its ready and valid
+outputs enter reset together on a clock edge, the third after the pin falls.
+The clocks must run while a reset is low, for at least three cycles of each
+clock that it resets, and at power-up the outputs are undefined until the
+reset has taken hold.
 
 Power
 -----
