@@ -226,7 +226,8 @@ four cases held for the plan; the table gives what the design does about it.
        contributions of at most 2^32 / 2^nshift sum to at most 2^32 and full
        scale clips by one LSB.
      - model tests of the steady channel over 32 repetitions and of full
-       scale; case ``steady_reps`` bit-exact in the bench
+       scale (``make model-test``); case ``steady_reps`` bit-exact in bench
+       run ``hopping``
    * - 18
      - A subframe broken after data symbol 5 of a continuing slot leaves
        numerators 6 to 11 one repetition short of the denominators, so outer
@@ -237,7 +238,9 @@ four cases held for the plan; the table gives what the design does about it.
        the image damaged and ends ACTIVE with ``ERRORS.damaged``. DRAIN and
        ARM without fresh are refused until ARM with fresh or a good load; the
        context header carries the bit.
-     - bench run ``broken``; case ``broken_continue``
+     - bench run ``broken``: cases ``damaged_numerators``,
+       ``damaged_estimate`` and ``broken_continue`` damaged, ``broken`` and
+       ``harmless_hop`` not, ``rearm`` drained after ARM with fresh
    * - 19
      - Reset assertion is asynchronous: a core reset 100 ps before an edge
        drops ``ctx_st_valid`` and ``elem_ready`` inside the neighbour's setup
@@ -247,4 +250,6 @@ four cases held for the plan; the table gives what the design does about it.
      - The reset synchronizers take assertion through their two flops too,
        and every flop and port gate of a domain takes that registered reset,
        so each domain enters reset on one timed edge.
-     - bench run ``resets``; port edge assertions in every run
+     - bench run ``resets``, with each reset asserted 0.1 ns before an edge;
+       assertions in every run that ready, valid and ``cfg_ack`` change only on
+       their clock's rising edge
