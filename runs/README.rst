@@ -53,3 +53,21 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - 601 gcell edges over capacity at global route
      - 0
      - not recorded
+   * - `005 <005-second-review.rst>`_
+     - 84987c4
+     - GDS, sign-off stopped in its RTL check
+     - +17.9 (flow); met at sign-off
+     - 0
+     - +10.1 (flow); met at sign-off
+     - not recorded
+     - 0
+     - 16,249 (placed)
+   * - `006 <006-rtl-freeze.rst>`_
+     - 2462b6e
+     - GDS, whole sign-off
+     - +16.1 (flow)
+     - 0
+     - +10.1 (flow)
+     - 194 gcell edges over the adjusted capacity at global route, all with free tracks
+     - 0
+     - 16,947 (placed)
