@@ -163,8 +163,8 @@ For each output z = zi + j zq, with the slot's threshold T and LLR shift s:
 
 * QPSK: llr0 = sat(rnd(zi, s), 6), llr1 = sat(rnd(zq, s), 6), llr2 = llr3 = 0.
 * 16QAM, for u = zi and u = zq in turn: the sign bit is
-  a(u) = u when |u| < T, 2u - T when u >= T and 2u + T when u <= -T; the
-  magnitude bit is b(u) = T - |u|. Then llr0 = sat(rnd(a(zi), s), 6),
+  a(u) = u when abs(u) < T, 2u - T when u >= T and 2u + T when u <= -T; the
+  magnitude bit is b(u) = T - abs(u). Then llr0 = sat(rnd(a(zi), s), 6),
   llr1 = sat(rnd(a(zq), s), 6), llr2 = sat(rnd(b(zi), s), 6) and
   llr3 = sat(rnd(b(zq), s), 6).
 
