@@ -34,7 +34,7 @@ module idft (
   logic [3:0]         last_block;
   logic [ROWS-1:0]    row_used;
   logic [ROWS-1:1]    row_used_mac;
-  logic [ROWS-1:1]    tap_row [4];
+  logic [3:0][ROWS-1:1] tap_row;
   logic [11:0]        shift_one;
   logic [5:0]         increment [1:ROWS-1];
 
