@@ -71,3 +71,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - 194 gcell edges over the adjusted capacity at global route, all with free tracks
      - 0
      - 16,947 (placed)
+   * - `007 <007-register-names.rst>`_
+     - a70378a
+     - GDS, whole sign-off
+     - +18.4 (flow); +25.25 at sign-off
+     - 0
+     - +10.1 (flow); +8.8 at sign-off
+     - 280 gcell edges over the adjusted capacity at global route, all with free tracks
+     - 0
+     - 16,972 (placed)
