@@ -13,6 +13,10 @@ corners, each with its own extracted parasitics.
 This run is the layout of commit 84987c4, through every stage to the GDS, and
 a sign-off run on it that was stopped before its RTL check ended.
 
+.. image:: images/005-routed.png
+   :width: 100%
+   :alt: routed pusch_rx of run 005
+
 Flow
 ----
 
