@@ -80,3 +80,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - 280 gcell edges over the adjusted capacity at global route, all with free tracks
      - 0
      - 16,972 (placed)
+   * - `008 <008-first-pass.rst>`_
+     - 41083df
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +18.4 (flow); +25.25 at sign-off
+     - 0
+     - +10.1 (flow); +8.8 at sign-off
+     - 280 gcell edges over the adjusted capacity at global route, all with free tracks
+     - 0
+     - 16,972 (placed)
