@@ -497,6 +497,70 @@ class DrainCase(Case):
                 f"LLR saturated {saturated / count:.3f}")
 
 
+def first_stage_row(values, n1):
+    """First-stage values t[n1][k2] of one IDFT row, as the specification forms them."""
+    size = len(values)
+    columns = size // 12
+    shift = 15 + model.first_stage_shift(columns)
+    row = []
+    for k2 in range(12):
+        total = (0, 0)
+        for k1 in range(columns):
+            k = 12 * k1 + k2
+            product = model.cmul(values[k], model.twiddle((n1 * k % size) * 60 // columns))
+            total = (total[0] + product[0], total[1] + product[1])
+        row.append(model.csat(model.crnd(total, shift), 16))
+    return row
+
+
+def second_stage_row(row):
+    """IDFT outputs z[n1 + P n2] for n2 from 0 to 11, from one row of first-stage values."""
+    outputs = []
+    for n2 in range(12):
+        total = (0, 0)
+        for k2 in range(12):
+            product = model.cmul(row[k2], model.twiddle(60 * (n2 * k2 % 12)))
+            total = (total[0] + product[0], total[1] + product[1])
+        outputs.append(model.csat(model.crnd(total, 17), 16))
+    return outputs
+
+
+def first_value_shows(values):
+    """True when a change of one unit in either part of t[n1][0], either way, changes a
+    QPSK LLR at shift 0 in every row n1 from 1 on."""
+    columns = len(values) // 12
+    for n1 in range(1, columns):
+        row = first_stage_row(values, n1)
+        llrs = [model.demap_qpsk(z, 0) for z in second_stage_row(row)]
+        for step in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+            moved = list(row)
+            moved[0] = model.csat((row[0][0] + step[0], row[0][1] + step[1]), 16)
+            if [model.demap_qpsk(z, 0) for z in second_stage_row(moved)] == llrs:
+                return False
+    return True
+
+
+def drain_first_case():
+    """6 PRB QPSK, X equal to the numerator: the twiddle of a drain's first element in every row."""
+    case = DrainCase("drain_first", 117, 0, config(6, (0, 0), 0, 0, 1), 0, 0)
+    size = case.config.size
+    # v = 0x0FFFF000 everywhere, so X equals the numerator
+    case.denominator = [0x0FFFF000] * size
+    for symbol in range(1, 12):
+        case.numerator[symbol] = [(case.rng.randint(-20, 20), case.rng.randint(-20, 20)) for _ in range(size)]
+    # Column 0 of symbol 0 holds -32768 - 32768j, so an error of two units in either part
+    # of W(0) for the first element moves that row's first-stage value by exactly one.
+    # The rest is drawn until such a move shows in the LLRs in every row.
+    while True:
+        values = [(case.rng.randint(-20, 20), case.rng.randint(-20, 20)) for _ in range(size)]
+        for k1 in range(size // 12):
+            values[12 * k1] = (-32768, -32768)
+        if first_value_shows(values):
+            break
+    case.numerator[0] = values
+    return case
+
+
 def drain_fine_case():
     """6 PRB QPSK, exponents 24 to 31: normalization shifts 12 to 19 with fine control of X."""
     case = DrainCase("drain_fine", 114, 3, config(6, (0, 0), 0, 0, 1), 1000, 0)
@@ -568,6 +632,7 @@ def all_cases():
         drain_fine_case(),
         drain_coarse_case(),
         drain_noise_case(),
+        drain_first_case(),
     ]
 
 

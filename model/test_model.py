@@ -146,6 +146,17 @@ class Transform(unittest.TestCase):
             if size > 12:
                 self.assertEqual(order[12], 1)
 
+    def test_rows_of_the_generator(self):
+        # drain_first is chosen with these row functions, so they must agree with idft
+        rng = random.Random(7)
+        for size in range(12, 73, 12):
+            columns = size // 12
+            values = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(size)]
+            result = model.idft(values)
+            for n1 in range(columns):
+                outputs = gen_cases.second_stage_row(gen_cases.first_stage_row(values, n1))
+                self.assertEqual(outputs, [result[n1 + columns * n2] for n2 in range(12)], (size, n1))
+
 
 class Demapping(unittest.TestCase):
 

@@ -788,8 +788,8 @@ module pusch_rx_tb;
 
     // Images drained as loaded, with chosen numerators and denominators and an LLR
     // shift of 0, so that low-order errors of the drain's arithmetic show
-    names = '{"drain_fine", "drain_coarse", "drain_noise"};
-    slots = '{1, 3, 0};
+    names = '{"drain_fine", "drain_coarse", "drain_noise", "drain_first"};
+    slots = '{1, 3, 0, 2};
     foreach (names[i]) begin
       case_setup(slots[i], names[i], 0);
       case_check(slots[i], names[i], 400, latency);
@@ -1314,6 +1314,9 @@ module pusch_rx_tb;
     expect_errors(E_REFUSED, "DRAIN in the first cycle after a core reset");
     expect_reset_state("core reset in a drain");
 
+    // A drain after a core reset in any cycle of the one before it
+    drain_reset_sweep();
+
     // Core reset in the middle of a STORE with the neighbour always ready, then a
     // LOAD in the first cycle after it and a STORE that must bring that image alone
     store_reset_test();
@@ -1360,6 +1363,41 @@ module pusch_rx_tb;
     // The first access after a register port reset is registered once the reset has
     // passed its two-flop synchronizer, and at once in test mode, where it bypasses it
     reset_release_test();
+  endtask
+
+  // Core resets in 18 consecutive cycles of drains of drain_first, each drain
+  // checked up to its reset and the last one whole. At M = 72 row n1 of the
+  // first stage turns by 10 n1 half-degrees per element, so over 18 elements every
+  // row passes all the table addresses it uses, and a reset can leave the
+  // twiddles at any of them. The next drain must still start from W(0).
+  task automatic drain_reset_sweep();
+    int latency;
+    logic [31:0] unused;
+    longint from;
+
+    for (int offset = 0; offset < 18; offset++) begin
+      case_setup(2, "drain_first", 0);
+      for (int i = 0; i < int'(case_param(2, P_LLR_BEATS)); i++) begin
+        u_llr.expected.push_back(case_llr(2, i));
+      end
+      u_llr.compare = 1;
+      u_cfg.request(1'b1, A_COMMAND, command_word(OP_DRAIN, 2, 0), 0, unused);
+      u_llr.start(u_cfg.exec_cycle, case_m(2), 2'd2, 1'b0);
+      u_cfg.lower();
+      while (u_llr.index < case_m(2) + offset) begin
+        step(1);
+        if (cycle > u_cfg.exec_cycle + FIRST_READ + LATENCY + case_m(2) + offset + 20) begin
+          fatal($sformatf("drain_first: %0d beats by cycle E + %0d", u_llr.index, cycle - u_cfg.exec_cycle));
+        end
+      end
+      from = cycle + 1;
+      u_llr.expect_stop();
+      core_reset(from, from + 5, 1'b0);
+      u_llr.abort();
+    end
+    expect_reset_state("drains cut by core resets");
+    case_setup(2, "drain_first", 0);
+    case_check(2, "drain_first after drains cut by core resets", 400, latency);
   endtask
 
   task automatic store_reset_test();
