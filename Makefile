@@ -282,6 +282,79 @@ scan-flush-fails:
 	grep "chain [57] length 3 .* FAIL" $(CHECKS_DIR)/scan_flush_bad/run.log
 	test $$(grep -c "length 3 .* FAIL" $(CHECKS_DIR)/scan_flush_bad/run.log) -eq 2
 
+# Proofs that mutants which survive the bench change no output. Each folder
+# tests/proofs/mutantN holds a harness or miter, the sby file and a patch that
+# makes the mutated or checked module from rtl/. A task that does not end in
+# PASS within the time limit fails. Each -fails twin runs the neg tasks on copies
+# that the folder's neg.sed breaks, and every one must end in a counterexample.
+PROOFS_DIR     := build/proofs
+PROOF_SECONDS  := 300
+MUTANT_PROOFS  := 2 10 18
+.PHONY: mutant-proofs mutant-proofs-fails $(foreach proof,$(MUTANT_PROOFS),mutant-proof-$(proof) mutant-proof-$(proof)-fails)
+
+# the module that each patch changes, the tasks, and the files that neg.sed breaks
+mutant2_rtl     := cfg_regs
+mutant2_tasks   := align regs
+mutant2_broken  := rtl/elem_align.sv tests/proofs/mutant2/regs_harness.sv
+mutant10_rtl    := normalize
+mutant10_tasks  := miter
+mutant10_broken := $(PROOFS_DIR)/mutant10/normalize_mutant.sv
+mutant18_rtl    := recip
+mutant18_tasks  := miter
+mutant18_broken := $(PROOFS_DIR)/mutant18/recip_mutant.sv
+
+mutant-proofs mutant-proofs-fails: mutant-proofs%:
+	@failed=""; \
+	for proof in $(MUTANT_PROOFS); do \
+	    $(MAKE) --no-print-directory mutant-proof-$$proof$* || failed="$$failed $$proof"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant-proofs$*: FAIL:$$failed"; exit 1; fi; \
+	echo "mutant-proofs$*: PASS: $(MUTANT_PROOFS)"
+
+# The patched module of one proof, in a clean folder
+define proof_files
+	rm -rf $(PROOFS_DIR)/mutant$(1) && mkdir -p $(PROOFS_DIR)/mutant$(1)/neg
+	patch -s -F 0 -r - -o - rtl/$(mutant$(1)_rtl).sv tests/proofs/mutant$(1)/*.patch \
+	    > $(PROOFS_DIR)/mutant$(1)/$(basename $(notdir $(wildcard tests/proofs/mutant$(1)/*.patch))).sv
+endef
+
+# One sby task of a proof, with its log beside its folder
+define proof_task
+	timeout $(PROOF_SECONDS) sby -f -d $(PROOFS_DIR)/mutant$(1)/$(2) tests/proofs/mutant$(1)/mutant$(1).sby $(2) \
+	    > $(PROOFS_DIR)/mutant$(1)/$(2).log 2>&1
+endef
+
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
+	$(call proof_files,$*)
+	@for task in $(mutant$*_tasks); do \
+	    start=$$(date +%s); \
+	    $(call proof_task,$*,$$task); \
+	    grep "summary: .*returned" $(PROOFS_DIR)/mutant$*/$$task.log | sed 's/.*summary: /  /'; \
+	    if grep -q "DONE (PASS, rc=0)" $(PROOFS_DIR)/mutant$*/$$task.log; then \
+	        echo "mutant_proof $* $$task: PASS in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        echo "mutant_proof $* $$task: FAIL: $$(grep -o 'DONE (.*' $(PROOFS_DIR)/mutant$*/$$task.log || echo 'no verdict after $(PROOF_SECONDS) s')"; \
+	        exit 1; \
+	    fi; \
+	done
+
+$(addsuffix -fails,$(addprefix mutant-proof-,$(MUTANT_PROOFS))): mutant-proof-%-fails:
+	$(call proof_files,$*)
+	@for file in $(mutant$*_broken); do \
+	    sed -f tests/proofs/mutant$*/neg.sed $$file > $(PROOFS_DIR)/mutant$*/neg/$$(basename $$file); \
+	    if cmp -s $$file $(PROOFS_DIR)/mutant$*/neg/$$(basename $$file); then \
+	        echo "mutant_proof $*: FAIL: neg.sed leaves $$file unchanged"; exit 1; \
+	    fi; \
+	done
+	@for task in $(addsuffix _neg,$(mutant$*_tasks)); do \
+	    if $(call proof_task,$*,$$task); then echo "mutant_proof $* $$task: FAIL: proved"; exit 1; fi; \
+	    grep -E "summary: (counterexample trace( \[basecase\])?:|  failed assertion)" $(PROOFS_DIR)/mutant$*/$$task.log \
+	        | head -2 | sed 's/.*summary: /  /'; \
+	    grep -qE "summary: counterexample trace( \[basecase\])?:" $(PROOFS_DIR)/mutant$*/$$task.log || \
+	        { echo "mutant_proof $* $$task: FAIL: no counterexample"; exit 1; }; \
+	    echo "mutant_proof $* $$task: fails as it must"; \
+	done
+
 # Reference model: its own tests, and the test cases and IDFT table it writes
 .PHONY: cases model-test
 cases:
