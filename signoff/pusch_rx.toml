@@ -66,6 +66,10 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 registers = ["u_drain.u_recip.triple_6*", "u_drain.u_recip.divisor_6*"]
 reason = "the low bits of the reciprocal's divisor and of its triple follow from one another (the triple's bit 0 is the divisor's bit 0 and its bit 1 their XOR with bit 1), so synthesis keeps them in fewer registers than the RTL names"
 
+[[retimed]]
+registers = ["u_chan_est.track_slot_copy*", "u_combiner.track_slot_copy*"]
+reason = "eight equal copies of a two-bit slot select, which synthesis clones further by the placement of their readers, so the RTL's copies and the netlist's pair in more than one way; the RTL check paired them in some whole runs on one unchanged layout and not in others, and the project's equivalence proves the final netlist equal to the RTL"
+
 # Lockup latch of the scan chain that passes from clk_core to clk_cfg
 [[allow]]
 what = "latch"
