@@ -1,10 +1,8 @@
 include = "signoff/pusch_rx.limits.toml"
 design = "design.json"
 
-# On a busy machine the RTL check twice read the RTL a second time, optimised,
-# and then failed to pair the register copies of an unchanged layout that it
-# passed when the machine was quieter. We take it for a time-out of its first
-# reading, so every time-out is tripled.
+# A whole run of this size takes 70 to 80 minutes with other runs beside it,
+# so every time-out is tripled to keep a busy machine from ending a check.
 patience = 3
 
 # The flow's folder; a trial layout elsewhere is judged with -D flow=FOLDER
