@@ -55,8 +55,25 @@ f9975b5, 20 minutes)::
 
 A second such run, on commit a788b3f, passed too (1,119 s). Note that the RTL check
 had also passed alone on this layout without the entry (run 008), and that it
-failed only within whole runs, so whether the entry keeps a whole run on a
-busy machine from failing is not yet shown.
+failed only within whole runs, so three passes do not yet show that it no
+longer varies.
+
+Whole run on the final configuration
+------------------------------------
+
+``signoff run signoff/pusch_rx.toml -D flow=... -j 8`` on commit a5d3ce5, on
+the layout that ``make signoff`` rebuilt for 33f4a87, took 42 minutes, beside
+a CI run::
+
+    PASS  drc          3 of 3 items passed, 1946 s
+    PASS  mutants      2 of 2 items passed, 2085 s
+    PASS  rtl          7 of 7 items passed, 2481 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS pusch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Together with the project checks of the ``make signoff`` run on the same
+layout, this is the sign-off of the present configuration; it was run by hand
+on that layout, not as one ``make signoff``.
 
 Other figures
 -------------

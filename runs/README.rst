@@ -90,8 +90,8 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - 0
      - 16,972 (placed)
    * - `009 <009-make-signoff.rst>`_
-     - 33f4a87, f9975b5
-     - ``make signoff``: every check but rtl; rtl alone with the copies listed as retimed
+     - 33f4a87, a5d3ce5
+     - ``make signoff``: every check but rtl; then SIGNOFF PASS with the copies listed as retimed
      - +18.4 (flow); +25.25 at sign-off
      - 0
      - +10.1 (flow); +8.8 at sign-off
