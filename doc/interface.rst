@@ -331,4 +331,8 @@ executes once, within four cycles after the reset is released.
 
 A register port reset lowers ``cfg_ack`` and clears the handshake on both
 sides, each side on an edge of its own clock. An access cut short by it may or may not have executed; the order is
-free, and the requester must start the access again after the reset.
+free, and the requester must start the access again after the reset. A
+request that is still high when ``rst_cfg_n`` rises counts as raised anew: it
+executes once more, even if it had been acknowledged before the reset, and the
+requester must hold its fields from the release of ``rst_cfg_n`` until
+``cfg_ack`` rises.
