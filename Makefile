@@ -289,7 +289,7 @@ scan-flush-fails:
 # that the folder's neg.sed breaks, and every one must end in a counterexample.
 PROOFS_DIR     := build/proofs
 PROOF_SECONDS  := 300
-MUTANT_PROOFS  := 2 10 18 92
+MUTANT_PROOFS  := 2 10 18 92 106
 .PHONY: mutant-proofs mutant-proofs-fails $(foreach proof,$(MUTANT_PROOFS),mutant-proof-$(proof) mutant-proof-$(proof)-fails)
 
 # the module that each patch changes, the tasks, and the files that neg.sed breaks
@@ -305,6 +305,9 @@ mutant18_broken := $(PROOFS_DIR)/mutant18/recip_mutant.sv
 mutant92_rtl    := cfg_port
 mutant92_tasks  := port
 mutant92_broken := tests/proofs/mutant92/port_harness.sv
+mutant106_rtl   := slot_mem
+mutant106_tasks := port regs
+mutant106_broken := rtl/ctx_port.sv tests/proofs/mutant106/regs_harness.sv
 
 mutant-proofs mutant-proofs-fails: mutant-proofs%:
 	@failed=""; \
