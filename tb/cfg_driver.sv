@@ -24,6 +24,10 @@ module cfg_driver (
   longint exec_cycle = 0;
   bit cut = 0;
 
+  // With hold_in_reset set, a register port reset leaves the request high with its
+  // fields, and the access ends with the first acknowledge after the reset.
+  bit hold_in_reset = 0;
+
   // clk_cfg runs free, except that an access placed on a given cycle holds it low
   // until the edge that registers the request falls 0.3 ns after a clk_core edge.
   bit hold = 0;
@@ -90,6 +94,7 @@ module cfg_driver (
   // access executes in exactly that clk_core cycle.
   task automatic serve_request();
     int waited;
+    bit reset_seen;
 
     cut = 0;
     job_rdata = '0;
@@ -117,15 +122,19 @@ module cfg_driver (
     end
 
     waited = 0;
+    reset_seen = 0;
     do begin
       @(posedge clk_cfg);
       waited++;
       if (rst_cfg_n !== 1'b1) begin
-        cut = 1;
-        cfg_req = 1'b0;
-        return;
+        if (!hold_in_reset) begin
+          cut = 1;
+          cfg_req = 1'b0;
+          return;
+        end
+        reset_seen = 1;
       end
-    end while (cfg_ack !== 1'b1 && waited < ACK_TIMEOUT);
+    end while ((cfg_ack !== 1'b1 || (hold_in_reset && (!reset_seen || rst_cfg_n !== 1'b1))) && waited < ACK_TIMEOUT);
     if (cfg_ack !== 1'b1) begin
       fail($sformatf("no acknowledge for address %h", job_addr));
     end
@@ -156,6 +165,18 @@ module cfg_driver (
     if (cfg_ack !== 1'b0) begin
       fail("acknowledge did not fall");
     end
+  endtask
+
+  // Fields of a request held through a register port reset may change while the pin
+  // is low, since they need to be held only from its release.
+  task automatic change_held_fields(input bit we, input logic [15:0] addr, input logic [31:0] wdata);
+    if (!hold_in_reset || cfg_req !== 1'b1 || rst_cfg_n !== 1'b0) begin
+      fail("held fields changed outside a register port reset");
+    end
+    cfg_we = we;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    job_addr = addr;
   endtask
 
   task automatic run_job(input int kind, input bit we, input logic [15:0] addr, input logic [31:0] wdata,

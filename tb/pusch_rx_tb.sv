@@ -1360,6 +1360,9 @@ module pusch_rx_tb;
     expect_reg(A_STREAM_ERRORS, 0, 32'hffff, "register port resets");
     expect_reg(A_DROPPED, 0, 32'hffff, "register port resets");
 
+    // Requests held high through a register port reset, after and before their acknowledge
+    held_request_test();
+
     // The first access after a register port reset is registered once the reset has
     // passed its two-flop synchronizer, and at once in test mode, where it bypasses it
     reset_release_test();
@@ -1441,6 +1444,112 @@ module pusch_rx_tb;
       fail($sformatf("%0d store beats taken after the core entered reset", u_store.taken.size() - taken));
     end
     store_image(1, stored_form(image), 100, "STORE after a store cut by a core reset");
+  endtask
+
+  // Rises of cfg_ack, counted for requests held through a register port reset
+  int ack_rises = 0;
+
+  always @(posedge cfg_ack) begin
+    ack_rises++;
+  end
+
+  // Release rst_cfg_n 0.1 ns before a clk_cfg edge, with the request still high, and
+  // wait for the acknowledge that the reset had lowered
+  task automatic release_held(input string what);
+    int edges;
+
+    @(posedge clk_cfg);
+    #(3.9);
+    rst_cfg_n = 1'b1;
+    if (cfg_ack !== 1'b0) begin
+      fail($sformatf("%s: cfg_ack still high as the register port reset ends", what));
+    end
+    edges = 0;
+    do begin
+      @(posedge clk_cfg);
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < 20);
+    if (cfg_ack !== 1'b1 || cfg_req !== 1'b1) begin
+      fail($sformatf("%s: no acknowledge within %0d clk_cfg edges of the register port reset", what, edges));
+    end
+  endtask
+
+  // A request still high as rst_cfg_n rises is raised anew. A LOAD of slot 3 is
+  // acknowledged and held while its image loads, so after the reset it must run exactly
+  // once more: accepted, and not refused by a second run. A read of ID cut short by a
+  // reset, in which a subframe for slot 3 is dropped, turns to DROPPED before the
+  // release. Whether the read of ID ran is free, but the request must run again with
+  // the fields it has at the release and return 1,008.
+  task automatic held_request_test();
+    image_t first;
+    image_t second;
+    logic [31:0] value;
+    longint base;
+    int rises;
+
+    // LOAD acknowledged, then held through the reset
+    first = random_image(16'($urandom()));
+    second = random_image(16'($urandom()));
+    u_load.gap_percent = 0;
+    base = u_load.taken;
+    push_image(first);
+    u_cfg.request(1'b1, A_COMMAND, command_word(OP_LOAD, 3, 0), 0, value);
+    wait_load_taken(IMAGE_BEATS + 100, "LOAD held high");
+    // free from E + 419 with no gaps in the image
+    wait (cycle >= u_cfg.exec_cycle + IMAGE_BEATS + 4);
+    if (cfg_ack !== 1'b1 || u_load.taken != base + IMAGE_BEATS) begin
+      fail($sformatf("LOAD held high: cfg_ack %b with %0d beats taken before the reset", cfg_ack, u_load.taken - base));
+    end
+    rises = ack_rises;
+    @(posedge clk_cfg);
+    #(3.9);
+    rst_cfg_n = 1'b0;
+    repeat (3) @(posedge clk_cfg);
+    release_held("LOAD acknowledged before a register port reset");
+    u_cfg.lower();
+    if (ack_rises != rises + 1) begin
+      fail($sformatf("LOAD held through a register port reset: cfg_ack rose %0d times after it, once expected",
+                     ack_rises - rises));
+    end
+    expect_reg(A_STATES, 32'h0000_3000, 32'hffff, "LOAD held through a register port reset");
+    expect_errors(0, "LOAD held through a register port reset");
+    if (u_load.taken != base + IMAGE_BEATS) begin
+      fail("LOAD held through a register port reset: load beats taken with no image offered");
+    end
+    push_image(second);
+    wait_load_taken(IMAGE_BEATS + 100, "LOAD held through a register port reset");
+    wait_idle(3, 200, "LOAD held through a register port reset");
+    store_image(3, stored_form(second), 100, "LOAD held through a register port reset");
+
+    // Read cut short, held through a reset while a subframe is dropped
+    reg_write(A_DROPPED, 32'h0);
+    rises = ack_rises;
+    u_cfg.hold_in_reset = 1;
+    fork
+      u_cfg.read(A_ID, value);
+      begin
+        wait (cfg_req === 1'b1);
+        #(1.9);
+        rst_cfg_n = 1'b0;
+        push_beats(3, 0, 0, SUBFRAME_BEATS);
+        wait_stream(SUBFRAME_BEATS * 2, "subframe dropped during a register port reset");
+        step(20);
+        if (ack_rises != rises) begin
+          fail("read held through a register port reset: acknowledged before the reset, so not cut short");
+        end
+        u_cfg.change_held_fields(1'b0, A_DROPPED, 32'h0);
+        release_held("read cut short by a register port reset");
+      end
+    join
+    u_cfg.hold_in_reset = 0;
+    if (ack_rises != rises + 1) begin
+      fail($sformatf("read held through a register port reset: cfg_ack rose %0d times, once expected", ack_rises - rises));
+    end
+    if (value !== 32'(SUBFRAME_BEATS)) begin
+      fail($sformatf("read held through a register port reset: %h returned, DROPPED of %0d expected",
+                     value, SUBFRAME_BEATS));
+    end
+    expect_errors(0, "requests held through a register port reset");
   endtask
 
   // clk_cfg edges from 1 ns after an edge to the one that sees cfg_ack high, for a
