@@ -405,12 +405,16 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL) flow/views.
 	$(call write_view,$*,$(VIEW_LIBS_$*))
 
 # Sign-off from clean stage folders: every stage to GDS, then the views, the whole
-# sign-off run and the project checks. All three run, and any of them fails it.
+# sign-off run, the project checks, the floorplan check and its twins, SRAM pin
+# access and the final netlist's equivalence. All of them run, and any of them
+# fails it.
 FLOW_STAGES := synth floorplan power scan place cts shift route detail eco final
+SIGNOFF_CHECKS := views signoff-run project-checks check-floorplan check-floorplan-fails \
+    sram-access equivalence-final
 signoff:
 	rm -rf $(addprefix $(FLOW_DIR)/,$(FLOW_STAGES)) $(VIEWS_DIR)
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory --keep-going views signoff-run project-checks
+	$(MAKE) --no-print-directory --keep-going $(SIGNOFF_CHECKS)
 
 signoff-run:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D flow=$(FLOW_DIR)
