@@ -98,3 +98,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - as run 008 (the same layout)
      - 0
      - 16,972 (placed)
+   * - `010 <010-one-command.rst>`_
+     - a8e0bd8, d473325, 3277e76
+     - ``make signoff``: SIGNOFF PASS and every own check in one command (d473325, 3277e76); rtl failed once (a8e0bd8)
+     - +18.4 (flow); +25.25 at sign-off
+     - 0
+     - +10.1 (flow); +8.8 at sign-off
+     - as run 008 (the same layout)
+     - 0
+     - 16,972 (placed)
