@@ -68,6 +68,26 @@ reason = "the low bits of the reciprocal's divisor and of its triple follow from
 registers = ["u_chan_est.track_slot_copy*", "u_combiner.track_slot_copy*"]
 reason = "eight equal copies of a two-bit slot select, which synthesis clones further by the placement of their readers, so the RTL's copies and the netlist's pair in more than one way; the RTL check paired them in some whole runs on one unchanged layout and not in others, and the project's equivalence proves the final netlist equal to the RTL"
 
+[[retimed]]
+registers = [
+  "u_chan_est.dmrs_lane_copy", "u_chan_est.early_fresh_hop", "u_chan_est.early_lane",
+  "u_chan_est.early_lane_copy", "u_chan_est.early_symbol", "u_chan_est.early_y",
+  "u_chan_est.first_symbol_copy", "u_chan_est.k_copy", "u_chan_est.lane_copy",
+  "u_chan_est.late_lane", "u_chan_est.out_data", "u_chan_est.out_h", "u_chan_est.track_slot",
+  "u_combiner.fresh", "u_combiner.fresh_copy", "u_combiner.lane_copy", "u_combiner.nshift",
+  "u_combiner.nshift_coarse_copy", "u_combiner.nshift_copy", "u_combiner.shifted_d",
+  "u_combiner.shifted_i", "u_combiner.shifted_q", "u_combiner.total_i", "u_combiner.total_q",
+  "u_combiner.track_slot",
+  "u_drain.num_delay", "u_drain.u_demap.biased", "u_drain.u_idft.g_row*.u_mac.used_copy",
+  "u_drain.u_idft.g_twiddle*.u_twiddle.cos_quadrant", "u_drain.u_idft.g_twiddle*.u_twiddle.sin_quadrant",
+  "u_drain.u_idft.g_twiddle*.u_twiddle.table_front", "u_drain.u_idft.g_twiddle*.u_twiddle.table_back",
+  "u_drain.u_idft.u_engine.z_i", "u_drain.u_idft.u_engine.z_q",
+  "u_drain.u_normalize.biased_i", "u_drain.u_normalize.biased_q", "u_drain.u_normalize.shift_1",
+  "u_drain.u_normalize.shift_2_i", "u_drain.u_normalize.shift_2_q",
+  "u_drain.u_recip.e", "u_drain.u_recip.r", "u_drain.u_recip.rest_3",
+]
+reason = "every RTL register that synthesis clones by the placement of its readers (netlist names ending in _copy1 and up); in four whole runs on one unchanged layout the RTL check read the RTL a second time, optimised, and failed on what such clones feed (in the two runs whose notes are kept, 712 and 648 netlist registers had no partner, most of them these clones); the project's equivalence proves the final netlist equal to the RTL"
+
 # Lockup latch of the scan chain that passes from clk_core to clk_cfg
 [[allow]]
 what = "latch"
