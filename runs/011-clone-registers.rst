@@ -1,5 +1,5 @@
 Synthesis clones listed for the RTL check, and four more DRC draws
-=================================================================
+==================================================================
 
 The RTL check's verdict had varied on identical inputs: in four whole runs on
 the layout of run 008 it read the RTL a second time, optimised, found no
