@@ -34,8 +34,8 @@ bb07a73    ``signoff run ... -j 4 --only rtl`` on the   21 min   PASS, 1,436 of 
            clone, its first 17 minutes beside a CI run           passes; make exits 0
 6255555    CI (``.ci/run`` on a fresh clone, empty      17 min   PASS
            HOME)
-6255555    ``signoff run ... -j 3 --only drc --seed N``  31 min   PASS for each of N = 4, 5, 6 and 7
-           for four seeds at once
+6255555    ``signoff run ... -j 3 --only drc`` with     31 min   PASS for each of N = 4, 5, 6 and 7
+           ``--seed N``, four seeds at once
 =========  ===========================================  =======  =========================================
 
 Neither trial run read the RTL a second time (their folders hold only the
