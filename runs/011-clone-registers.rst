@@ -36,12 +36,28 @@ bb07a73    ``signoff run ... -j 4 --only rtl`` on the   21 min   PASS, 1,436 of 
            HOME)
 6255555    ``signoff run ... -j 3 --only drc`` with     31 min   PASS for each of N = 4, 5, 6 and 7
            ``--seed N``, four seeds at once
+5dc40f7    ``make signoff THREADS=4`` from a fresh      83 min   SIGNOFF PASS (29 passed); every own check
+           clone, beside a CI run, six busy processes            passes; make exits 0
+           and the run below
+5dc40f7    CI on a fresh clone, beside the run above    19 min   PASS
+5dc40f7    ``signoff run ... -j 4 --only rtl`` on the   22 min   PASS, 1,281 of 78,358 points on random
+           layout of 6255555, beside the runs above              cycles
 =========  ===========================================  =======  =========================================
 
-Neither trial run read the RTL a second time (their folders hold only the
-written readings), so the busy processes did not bring about the optimised
-reading, and whether that reading now passes has not been seen. The new list
-did not weaken the check where the reading pairs every register: fewer compare
+The second ``make signoff`` (5dc40f7 differs from 6255555 in records alone)
+was started on a busy machine on purpose, because the earlier failures had come
+in busy runs. It rebuilt the same final DEF and passed as the first did::
+
+    PASS  rtl          7 of 7 items passed, 3651 s
+            note: not a full proof: 1281 of 78358 compare points rest on 20000 random cycles (...)
+    SIGNOFF PASS pusch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    project-checks: PASS
+    check_floorplan: PASS
+
+No RTL check of this record read the RTL a second time (their folders hold
+only the written readings), so the busy machine did not bring about the
+optimised reading, and whether that reading now passes has not been seen.
+The new list did not weaken the check where the reading pairs every register: fewer compare
 points rest on random cycles than with the old list (1,281 against 1,436).
 
 On 6255555 one ``make signoff`` rebuilt the layout, wrote and checked the
@@ -59,9 +75,9 @@ views, gave SIGNOFF PASS and ran every own check with its failing twins::
     [eqcheck] Verdict: EQUIVALENT (exit 0): ... (final netlist against the RTL, and its copies)
 
 The sign-off figures (timing, power, IR, coverage, bench) equal those of runs
-008 to 010. The RTL check has now run 16 times on this layout: 12 passes and
-4 failures, and since the slot select copies were listed, 10 passes and 1
-failure; with the new list it has passed twice.
+008 to 010. The RTL check has now run 18 times on this layout: 14 passes and
+4 failures, and since the slot select copies were listed, 12 passes and 1
+failure; with the new list it has passed four times.
 
 The four further DRC draws of 115 windows each passed, with 90,759 to 94,079
 markers in 13 to 15 rules that stock blocks break too and that the deck does

@@ -108,8 +108,8 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - 0
      - 16,972 (placed)
    * - `011 <011-clone-registers.rst>`_
-     - 6255555
-     - ``make signoff``: SIGNOFF PASS and every own check, with the synthesis clones listed for the RTL check; four more DRC draws pass
+     - 6255555, 5dc40f7
+     - ``make signoff`` (twice): SIGNOFF PASS and every own check, with the synthesis clones listed for the RTL check; four more DRC draws pass
      - +18.4 (flow); +25.25 at sign-off
      - 0
      - +10.1 (flow); +8.8 at sign-off
