@@ -418,3 +418,28 @@ signoff:
 
 signoff-run:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D flow=$(FLOW_DIR)
+
+# Further DRC draws of the sign-off command on the built layout, one --seed each
+# (build/so-drc<N>), run side by side with make -j, and the count of distinct
+# die windows that they and the whole run's own draw (build/signoff) have
+# checked. Each draw takes about 30 minutes at three threads.
+DRC_SEEDS   := $(shell seq 2 34)
+DRC_THREADS := 3
+PYTHON_EXE  ?= python3
+.PHONY: drc-draws drc-windows drc-windows-fails $(addprefix drc-draw-,$(DRC_SEEDS))
+drc-draws: $(addprefix drc-draw-,$(DRC_SEEDS))
+	$(MAKE) --no-print-directory drc-windows
+
+$(addprefix drc-draw-,$(DRC_SEEDS)): drc-draw-%:
+	mkdir -p build
+	signoff run signoff/$(DESIGN).toml -j $(DRC_THREADS) -D flow=$(FLOW_DIR) --only drc --seed $* \
+	    --out build/so-drc$* > build/so-drc$*.log 2>&1 || { cat build/so-drc$*.log; exit 1; }
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(wildcard build/signoff/$(DESIGN)) $(addprefix build/so-drc,$(DRC_SEEDS))
+
+# A folder that holds no draw must fail
+drc-windows-fails:
+	mkdir -p $(CHECKS_DIR)/no_draw
+	! $(PYTHON_EXE) scripts/drc_windows.py $(CHECKS_DIR)/no_draw > $(CHECKS_DIR)/drc_windows_bad.log 2>&1
+	grep "drc_windows: FAIL: .*no report.json" $(CHECKS_DIR)/drc_windows_bad.log
