@@ -116,3 +116,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - as run 008 (the same layout)
      - 0
      - 16,972 (placed)
+   * - `012 <012-drc-windows.rst>`_
+     - 38d361e
+     - sign-off DRC and RTL checks on the layout of run 008: 27 more DRC draws pass (514 of 572 windows checked in all), ten RTL checks pass
+     - +18.4 (flow); +25.25 at sign-off
+     - 0
+     - +10.1 (flow); +8.8 at sign-off
+     - as run 008 (the same layout)
+     - 0
+     - 16,972 (placed)
