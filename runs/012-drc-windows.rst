@@ -1,5 +1,5 @@
-Thirty-four DRC draws, and ten more RTL checks, on the signed-off layout
-========================================================================
+Thirty-four DRC draws, eleven more RTL checks and a make signoff of a5e9955
+===========================================================================
 
 The sign-off command's DRC runs its deck on a drawn sample of 115 of the die's
 572 windows, and ``--seed`` draws others. Seven draws had passed on the layout
@@ -24,9 +24,10 @@ one of run 008.
 Runs
 ----
 
-All on commit 38d361e's design files (the script and the make targets came at
-13830be and after; they change no design input), on the layout in
-``build/flow9``, with up to five runs side by side.
+The draws and the separate RTL checks ran on the design files of 38d361e (the
+script and the make targets came at 13830be and after; they change no design
+input) and the layout in ``build/flow9``, with up to five runs side by side;
+``make signoff`` and CI ran on fresh clones of a5e9955.
 
 ============  ==============================================  =================  ==========================================
 Check         Command                                         Time               Verdict
@@ -39,6 +40,10 @@ RTL           ``signoff run ... --only rtl``, ten times one   20 to 23 min each 
               others at ``-j 3``), beside the draws
 windows       ``scripts/drc_windows.py`` on the default draw  1.5 min            514 distinct windows of 572 (89.9%)
               and seeds 2 to 34
+whole         ``make signoff THREADS=4`` from a fresh clone   79 min             SIGNOFF PASS (29 passed); every own check
+              of a5e9955, its first 17 minutes beside CI                         passes; make exits 0
+CI            ``.ci/run`` on a fresh clone of a5e9955,        17 min             PASS
+              empty HOME
 ============  ==============================================  =================  ==========================================
 
 DRC windows
@@ -77,10 +82,30 @@ tell whether that is a window never drawn or a clip placed in the next cell.
 The DRC of the SRAMs' own layout is not
 checked by any draw, as before.
 
+One command
+-----------
+
+``make signoff`` from a fresh clone of a5e9955 (the design of 38d361e with the
+new script and make targets) rebuilt the final DEF of run 008 byte for byte
+(MD5 f1057986...), wrote and checked the views and passed as before::
+
+    PASS  drc          3 of 3 items passed, 3878 s
+    PASS  rtl          7 of 7 items passed, 4048 s
+            note: not a full proof: 1281 of 78358 compare points rest on 20000 random cycles (...)
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS pusch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    project-checks: PASS
+    check_floorplan: PASS
+    [eqcheck] Verdict: EQUIVALENT (exit 0): ... (final netlist against the RTL, and its copies)
+    make signoff rc=0 4745 s
+
+Its DRC took the default draw, the same 115 windows as the draw of run 009.
+
 RTL check
 ---------
 
-The ten RTL checks passed, each with the same note::
+The ten RTL checks of the table and the one in ``make signoff`` passed, each
+with the same note::
 
     PASS  rtl          7 of 7 items passed, 1162 s
             note: not a full proof: 1281 of 78358 compare points rest on 20000 random cycles (...)
@@ -88,5 +113,5 @@ The ten RTL checks passed, each with the same note::
 None of them read the RTL a second time (each folder holds only the written
 readings), so the optimised reading that failed four earlier runs did not
 occur, and whether it passes with the clone list of run 011 is still not
-known. On this layout the RTL check has now run 28 times: 24 passes and 4
-failures; with the clone list, 14 passes and no failure.
+known. On this layout the RTL check has now run 29 times: 25 passes and 4
+failures; with the clone list, 15 passes and no failure.

@@ -117,8 +117,8 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - 0
      - 16,972 (placed)
    * - `012 <012-drc-windows.rst>`_
-     - 38d361e
-     - sign-off DRC and RTL checks on the layout of run 008: 27 more DRC draws pass (514 of 572 windows checked in all), ten RTL checks pass
+     - 38d361e, a5e9955
+     - sign-off DRC and RTL checks on the layout of run 008: 27 more DRC draws pass (514 of 572 windows checked in all), ten RTL checks pass; ``make signoff`` of a5e9955: SIGNOFF PASS and every own check
      - +18.4 (flow); +25.25 at sign-off
      - 0
      - +10.1 (flow); +8.8 at sign-off
