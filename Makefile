@@ -416,8 +416,29 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory --keep-going $(SIGNOFF_CHECKS)
 
+SIGNOFF_FLAGS :=
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D flow=$(FLOW_DIR)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS)
+
+# Release: make signoff under the release bars, with nothing open, then the
+# hand-off views, the interface and integration documents and the sign-off
+# report packed with their checksums under the commit's name. A tree with
+# uncommitted changes is refused, since the package must match its commit.
+RELEASE_DIR := build/release
+.PHONY: release release-pack
+release:
+	git diff --quiet HEAD -- || { echo "release: FAIL: uncommitted changes"; exit 1; }
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory release-pack
+
+release-pack:
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/$(DESIGN)
+	cp $(VIEW_FILES) doc/interface.rst doc/integration.rst $(RELEASE_DIR)/$(DESIGN)/
+	cp build/signoff/$(DESIGN)/report.json $(RELEASE_DIR)/$(DESIGN)/signoff_report.json
+	git rev-parse HEAD > $(RELEASE_DIR)/$(DESIGN)/COMMIT
+	cd $(RELEASE_DIR)/$(DESIGN) && sha256sum * > SHA256SUMS
+	tar -C $(RELEASE_DIR) -czf $(RELEASE_DIR)/$(DESIGN)-$$(git rev-parse --short HEAD).tar.gz $(DESIGN)
 
 # Further DRC draws of the sign-off command on the built layout, one --seed each
 # (build/so-drc<N>), run side by side with make -j, and the count of distinct

@@ -11,7 +11,11 @@ Views
 Every view is written from the final layout into ``build/views/`` by ``make
 views``, which then checks them. ``make signoff`` builds the layout from clean
 stage folders, then the views, and runs the whole sign-off and the project
-checks on the same build.
+checks on the same build. ``make release`` does the same under the sign-off
+command's release bars, with nothing open, and packs the views below, this page,
+the interface document and the sign-off report into
+``build/release/pusch_rx-COMMIT.tar.gz`` with their SHA-256 sums and the full
+commit name. It refuses a tree with uncommitted changes.
 
 .. list-table::
    :header-rows: 1
