@@ -125,3 +125,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - as run 008 (the same layout)
      - 0
      - 16,972 (placed)
+   * - `013 <013-release.rst>`_
+     - a1062d8
+     - ``make release``: SIGNOFF PASS under the release bars, every own check, the hand-off package; a second release run ended by the out-of-memory killer; four RTL checks pass
+     - +18.4 (flow); +25.25 at sign-off
+     - 0
+     - +10.1 (flow); +8.8 at sign-off
+     - as run 008 (the same layout)
+     - 0
+     - 16,972 (placed)
