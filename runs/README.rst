@@ -134,3 +134,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - as run 008 (the same layout)
      - 0
      - 16,972 (placed)
+   * - `014 <014-new-machine.rst>`_
+     - 45d3a0d
+     - ``make release`` on a replaced machine with empty build folders: SIGNOFF PASS under the release bars, every own check, the same DEF, the hand-off package; two RTL checks pass
+     - +18.4 (flow); +25.25 at sign-off
+     - 0
+     - +10.1 (flow); +8.8 at sign-off
+     - as run 008 (the same layout)
+     - 0
+     - 16,972 (placed)
