@@ -72,3 +72,9 @@ max = 2080
 [[goal]]
 figure = "bench_drain_cycles"
 max = 992
+
+# outline fixed at RTL freeze: 5:1 at 54% utilization, die 518.40 x 103.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 53700
+max = 53800
