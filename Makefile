@@ -464,3 +464,37 @@ drc-windows-fails:
 	mkdir -p $(CHECKS_DIR)/no_draw
 	! $(PYTHON_EXE) scripts/drc_windows.py $(CHECKS_DIR)/no_draw > $(CHECKS_DIR)/drc_windows_bad.log 2>&1
 	grep "drc_windows: FAIL: .*no report.json" $(CHECKS_DIR)/drc_windows_bad.log
+
+# Tables of the integration notes, from the views and the sign-off report of one
+# build, which RUN names (for example RUN="build of commit 45d3a0d (run 014)").
+# Both paths may point at another build's folders.
+INTEGRATION_REPORT  := build/signoff/$(DESIGN)/report.json
+INTEGRATION_FIGURES := doc/integration_figures.rst
+PORT_TIMING_CASES   := tests/cases/port_timing_small
+.PHONY: integration-figures integration-figures-fails
+integration-figures:
+	@test -n "$(strip $(RUN))" || { echo "integration-figures: FAIL: name the build with RUN=..."; exit 1; }
+	python3 scripts/integration_tables.py --views $(VIEWS_DIR) --report $(INTEGRATION_REPORT) \
+	    --label "$(RUN)" --cell-lib $(LIB_FILES) -o $(INTEGRATION_FIGURES)
+
+# The port timing must pass on the small model and fail on a model missing an
+# arc, on a negative budget and one that leaves less than nothing, and on a model
+# that is not there; the tables must fail without a report.
+integration-figures-fails:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/port_timing.py --lib SS=$(PORT_TIMING_CASES).lib --sdc $(PORT_TIMING_CASES).sdc \
+	    --shift-sdc $(PORT_TIMING_CASES).sdc > $(CHECKS_DIR)/port_timing_good.log
+	! python3 scripts/port_timing.py --lib SS=tests/cases/port_timing_missing_arc.lib --sdc $(PORT_TIMING_CASES).sdc \
+	    --shift-sdc $(PORT_TIMING_CASES).sdc > $(CHECKS_DIR)/port_timing_arc.log 2>&1
+	grep "port_timing: FAIL: .*ctx_ld_last has no setup arc" $(CHECKS_DIR)/port_timing_arc.log
+	! python3 scripts/port_timing.py --lib SS=$(PORT_TIMING_CASES).lib --sdc tests/cases/port_timing_over_budget.sdc \
+	    --shift-sdc $(PORT_TIMING_CASES).sdc > $(CHECKS_DIR)/port_timing_budget.log 2>&1
+	grep "port_timing: FAIL: Element stream out: budget -20.0 ps is negative" $(CHECKS_DIR)/port_timing_budget.log
+	grep "port_timing: FAIL: LLR output out at SS: -11.1 ps left" $(CHECKS_DIR)/port_timing_budget.log
+	! python3 scripts/port_timing.py --lib SS=$(CHECKS_DIR)/no_model.lib --sdc $(PORT_TIMING_CASES).sdc \
+	    --shift-sdc $(PORT_TIMING_CASES).sdc > $(CHECKS_DIR)/port_timing_missing.log 2>&1
+	grep "port_timing: FAIL: .*No such file" $(CHECKS_DIR)/port_timing_missing.log
+	! $(MAKE) --no-print-directory integration-figures RUN=nothing INTEGRATION_REPORT=$(CHECKS_DIR)/no_report.json \
+	    INTEGRATION_FIGURES=$(CHECKS_DIR)/integration_figures_bad.rst > $(CHECKS_DIR)/integration_bad.log 2>&1
+	grep "integration_tables: FAIL: .*no_report.json" $(CHECKS_DIR)/integration_bad.log
+	test ! -e $(CHECKS_DIR)/integration_figures_bad.rst
