@@ -44,8 +44,8 @@ synth: $(NETLIST)
 $(NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_MODE=implement NETLIST=$@ STAGES=$(@D)/stages \
-	    $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -A12 'FLOW-040' $(@D)/synth.log | head -20 || true
+	    $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { $(call log_end,$(@D)/synth.log); exit 1; }
+	$(call synthesis_summary,$(@D)/synth.log)
 
 # Layout stages, each from the database of the one before
 LAYOUT_SETTINGS := flow/settings.tcl flow/setup.tcl $(SDC)
@@ -203,29 +203,27 @@ clock-report: $(addprefix clock-report-,$(CLOCK_CORNERS))
 $(addprefix clock-report-,$(CLOCK_CORNERS)): clock-report-%: $(FINAL)
 	mkdir -p $(CHECKS_DIR)
 	CLOCK_DESIGN=$(FINAL) CLOCK_CORNER=$* CLOCK_LIB_FILES="$(CLOCK_LIBS_$*)" timeout 900 \
-	    $(LAYOUT) -log $(CHECKS_DIR)/clock_$*.log scripts/clock_report.tcl > /dev/null 2>&1; \
-	    status=$$?; sed -n '/^clock_report: /,$$p' $(CHECKS_DIR)/clock_$*.log; exit $$status
+	    $(call layout_check,scripts/clock_report.tcl,$(CHECKS_DIR)/clock_$*.log,clock_report)
 
 # A clock that reaches no register has no insertion delay: the report must fail.
 clock-report-fails:
 	mkdir -p $(CHECKS_DIR)
 	! CLOCK_DESIGN=tests/cases/clock_unreached.v CLOCK_TOP=clock_unreached CLOCK_SDC=tests/cases/clock_unreached.sdc \
 	    CLOCK_CORNER=SS CLOCK_LIB_FILES="$(LIB_FILES)" timeout 300 \
-	    $(LAYOUT) -log $(CHECKS_DIR)/clock_bad.log scripts/clock_report.tcl > /dev/null 2>&1
+	    $(call layout_script,scripts/clock_report.tcl,$(CHECKS_DIR)/clock_bad.log)
 	grep "clock_report: no latency or skew figures for clk_core" $(CHECKS_DIR)/clock_bad.log
 
 # Register fanout on the placed design
 check-fanout: $(PLACE)
 	mkdir -p $(CHECKS_DIR)
 	CHECK_DESIGN=$(PLACE) CHECK_REPORT=$(CHECKS_DIR)/fanout_over.tsv timeout 600 \
-	    $(LAYOUT) -log $(CHECKS_DIR)/fanout.log scripts/check_fanout.tcl > /dev/null 2>&1; \
-	    status=$$?; sed -n '/^check_fanout: /,$$p' $(CHECKS_DIR)/fanout.log; exit $$status
+	    $(call layout_check,scripts/check_fanout.tcl,$(CHECKS_DIR)/fanout.log,check_fanout)
 	grep -q "^check_fanout: PASS" $(CHECKS_DIR)/fanout.log
 
 check-fanout-fails:
 	mkdir -p $(CHECKS_DIR)
 	! CHECK_DESIGN=tests/cases/fanout_over.v CHECK_TOP=fanout_over timeout 600 \
-	    $(LAYOUT) -log $(CHECKS_DIR)/fanout_bad.log scripts/check_fanout.tcl > /dev/null 2>&1
+	    $(call layout_script,scripts/check_fanout.tcl,$(CHECKS_DIR)/fanout_bad.log)
 	grep "check_fanout: FAIL: 1 register outputs" $(CHECKS_DIR)/fanout_bad.log
 
 # Reset check: both resets with every input low, in four states and then in two
@@ -239,13 +237,13 @@ check-xprop:
 	rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
 	printf '%s\n' $(XPROP_DESIGN) scripts/check_xprop.sv > $(XPROP_DIR)/files.f
 	timeout 300 $(call simulate,$(XPROP_DIR)/files.f,check_xprop,1) > $(XPROP_DIR)/four_state.log 2>&1 || \
-	    { grep -A1 "ERROR\|error" $(XPROP_DIR)/four_state.log | head -20; tail -3 $(XPROP_DIR)/four_state.log; exit 1; }
+	    { $(call simulation_errors,$(XPROP_DIR)/four_state.log); $(call log_end,$(XPROP_DIR)/four_state.log,3); exit 1; }
 	grep "^check_xprop" $(XPROP_DIR)/four_state.log
 	grep -q "^check_xprop: PASS" $(XPROP_DIR)/four_state.log
 	@for start in $(XPROP_STARTS); do \
 	    log=$(XPROP_DIR)/two_state_$$(echo $$start | tr : _).log; \
 	    timeout 300 $(call simulate,$(XPROP_DIR)/files.f,check_xprop,1,pusch_rx,$$start) > $$log 2>&1 || \
-	        { grep -A1 "ERROR\|error" $$log | head -20; echo "check_xprop: FAIL: two-state run from $$start"; exit 1; }; \
+	        { $(call simulation_errors,$$log); echo "check_xprop: FAIL: two-state run from $$start"; exit 1; }; \
 	    grep -q "check_xprop: PASS" $$log || { echo "check_xprop: FAIL: no verdict from $$start"; exit 1; }; \
 	done
 	@runs=$$(ls $(XPROP_DIR)/*.log | wc -l); \
@@ -272,7 +270,8 @@ scan-flush: $(SCAN_FLUSH_AFTER)
 	python3 scripts/scan_flush.py $(SCAN_FLUSH_NETLIST) $(SCAN_FLUSH_DIR) --lib $(LIB_FILES) \
 	    --model $(SCAN_FLUSH_MODELS) --bench tests/scan_flush_tb.sv
 	timeout 900 $(call simulate,$(SCAN_FLUSH_DIR)/files.f,scan_flush_tb,1) > $(SCAN_FLUSH_DIR)/run.log 2>&1; \
-	    status=$$?; grep -A1 "^scan_flush\|ERROR" $(SCAN_FLUSH_DIR)/run.log | head -40; exit $$status
+	    status=$$?; grep -A1 "^scan_flush" $(SCAN_FLUSH_DIR)/run.log | head -40; \
+	    $(call simulation_errors,$(SCAN_FLUSH_DIR)/run.log); exit $$status
 	grep -q "^scan_flush: PASS" $(SCAN_FLUSH_DIR)/run.log
 
 scan-flush-fails:
