@@ -39,9 +39,30 @@ FINAL     := $(FLOW_DIR)/final/$(DESIGN).odb
 .PHONY: synth floorplan power scan place cts shift route detail eco final gds equivalence-cts equivalence-final sram-access equivalence check-floorplan check-floorplan-fails early ci signoff-quick clean-flow
 .DELETE_ON_ERROR:
 
+# Stage stamps
+# Every stage depends on the database before it and on a stamp, which lists the
+# SHA-256 of each checkout file that the stage reads and the make variables that
+# it sees. The stamp is rewritten only when that list changes, so a stage reruns
+# on new content and never on a newer date alone, as in a build folder used from
+# a fresh clone. Its lines run under make -n too and bring the stamps up to
+# date, so that make -n shows only the stages whose inputs changed.
+STAMP_DIR       := $(FLOW_DIR)/stamps
+STAMP_VARIABLES := DESIGN THREADS PLATFORM SDC LIB_FILES FAST_LIB_FILES LEF_FILES SYNTHESIZE LAYOUT
+
+# $(call stamp,NAME,FILES,VARIABLES) gives the stamp's path; FILES and VARIABLES
+# add to the common list.
+stamp = $(eval stamp_files_$(1) := $(2))$(eval stamp_variables_$(1) := $(3))$(STAMP_DIR)/$(1).sha256
+
+.PHONY: FORCE
+$(STAMP_DIR)/%.sha256: FORCE
+	+@mkdir -p $(@D) && { sha256sum $(or $(stamp_files_$*),$(error stamp $*: no input files)) && \
+	    printf '%s\n' $(foreach variable,$(STAMP_VARIABLES) $(stamp_variables_$*),'$(variable) = $($(variable))'); \
+	    } > $@.new || { rm -f $@.new; exit 1; }
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: new inputs"; fi
+
 # Synthesis
 synth: $(NETLIST)
-$(NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl
+$(NETLIST): $(call stamp,synth,$(RTL_FILES) $(SDC) $(SYNTHESIS_FILES))
 	rm -rf $(@D) && mkdir -p $(@D)
 	TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_MODE=implement NETLIST=$@ STAGES=$(@D)/stages \
 	    $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { $(call log_end,$(@D)/synth.log); exit 1; }
@@ -51,35 +72,35 @@ $(NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl
 LAYOUT_SETTINGS := flow/settings.tcl flow/setup.tcl $(SDC)
 
 floorplan: $(FLOORPLAN)
-$(FLOORPLAN): $(NETLIST) flow/floorplan.tcl $(LAYOUT_SETTINGS)
+$(FLOORPLAN): $(NETLIST) $(call stamp,floorplan,flow/floorplan.tcl $(LAYOUT_SETTINGS))
 	$(call run_layout,floorplan)
 
 power: $(POWER)
-$(POWER): $(FLOORPLAN) flow/power.tcl $(LAYOUT_SETTINGS)
+$(POWER): $(FLOORPLAN) $(call stamp,power,flow/power.tcl $(LAYOUT_SETTINGS))
 	$(call run_layout,power)
 
 scan: $(SCAN)
-$(SCAN): $(POWER) flow/scan.tcl $(LAYOUT_SETTINGS)
+$(SCAN): $(POWER) $(call stamp,scan,flow/scan.tcl $(LAYOUT_SETTINGS))
 	$(call run_layout,scan)
 
 place: $(PLACE)
-$(PLACE): $(SCAN) flow/place.tcl $(LAYOUT_SETTINGS)
+$(PLACE): $(SCAN) $(call stamp,place,flow/place.tcl flow/scan_chains.tcl $(LAYOUT_SETTINGS))
 	$(call run_layout,place)
 
 cts: $(CTS)
-$(CTS): $(PLACE) flow/cts.tcl $(LAYOUT_SETTINGS)
+$(CTS): $(PLACE) $(call stamp,cts,flow/cts.tcl $(LAYOUT_SETTINGS))
 	$(call run_layout,cts)
 
 shift: $(SHIFT)
-$(SHIFT): $(CTS) flow/shift.tcl $(LAYOUT_SETTINGS)
+$(SHIFT): $(CTS) $(call stamp,shift,flow/shift.tcl $(LAYOUT_SETTINGS))
 	$(call run_layout,shift)
 
 route: $(ROUTE)
-$(ROUTE): $(SHIFT) flow/route.tcl $(LAYOUT_SETTINGS)
+$(ROUTE): $(SHIFT) $(call stamp,route,flow/route.tcl $(LAYOUT_SETTINGS))
 	$(call run_layout,route)
 
 detail: $(DETAIL)
-$(DETAIL): $(ROUTE) flow/detail.tcl $(LAYOUT_SETTINGS)
+$(DETAIL): $(ROUTE) $(call stamp,detail,flow/detail.tcl $(LAYOUT_SETTINGS))
 	$(call run_layout,detail)
 
 # Timing ECO on the routed design, and the final checks and timing in the
@@ -87,18 +108,18 @@ $(DETAIL): $(ROUTE) flow/detail.tcl $(LAYOUT_SETTINGS)
 ROUTED_TIMING := flow/timing.tcl $(LAYOUT_SETTINGS)
 
 eco: $(ECO)
-$(ECO): $(DETAIL) flow/eco.tcl $(ROUTED_TIMING)
+$(ECO): $(DETAIL) $(call stamp,eco,flow/eco.tcl $(ROUTED_TIMING))
 	$(call run_layout,eco)
 
 final: $(FINAL)
-$(FINAL): $(ECO) flow/final.tcl $(ROUTED_TIMING)
+$(FINAL): $(ECO) $(call stamp,final,flow/final.tcl $(ROUTED_TIMING))
 	$(call run_layout,final)
 
 # GDS: the final DEF streamed with the cells' layouts; the kit's SRAM has none
 GDS       := $(FLOW_DIR)/final/$(DESIGN).gds
 GDS_FILES := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 gds: $(GDS)
-$(GDS): $(FINAL) flow/merge_gds.py
+$(GDS): $(FINAL) $(call stamp,gds,flow/merge_gds.py,GDS_FILES)
 	rm -f $@
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW_DIR)/final/$(DESIGN).def -rd out_file=$@ \
 	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LEF_FILES)" -rd gds="$(GDS_FILES)" \
@@ -394,13 +415,15 @@ endef
 $(VIEWS_DIR)/$(DESIGN).gds: $(GDS)
 	mkdir -p $(@D) && cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(FINAL) flow/views.tcl
+VIEWS_STAMP := $(call stamp,views,flow/views.tcl $(SDC))
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(FINAL) $(VIEWS_STAMP)
 	$(call write_view,abstract,$(LIB_FILES))
 
-$(VIEWS_DIR)/$(DESIGN).%.sdc: $(FINAL) flow/views.tcl $(SDC)
+$(VIEWS_DIR)/$(DESIGN).%.sdc: $(FINAL) $(VIEWS_STAMP)
 	$(call write_view,$*,$(LIB_FILES))
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL) flow/views.tcl $(SDC)
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL) $(VIEWS_STAMP)
 	$(call write_view,$*,$(VIEW_LIBS_$*))
 
 # Sign-off from clean stage folders: every stage to GDS, then the views, the whole
