@@ -444,23 +444,30 @@ signoff-run:
 
 # Release: make signoff under the release bars, with nothing open, then the
 # hand-off views, the interface and integration documents and the sign-off
-# report packed with their checksums under the commit's name. A tree with
-# uncommitted changes is refused, since the package must match its commit.
-RELEASE_DIR := build/release
+# report packed with their checksums as release $(RELEASE) of the commit. A tree
+# with changes to tracked files, staged or not, or with untracked files that are
+# not ignored is refused, before the sign-off and again before packing, since
+# the package must match its commit.
+RELEASE        := 1.0
+RELEASE_DIR    := build/release
+SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
 .PHONY: release release-pack
+clean_tree = test -z "$$(git status --porcelain)" || { echo "$@: FAIL: uncommitted changes"; git status --short; exit 1; }
+
 release:
-	git diff --quiet HEAD -- || { echo "release: FAIL: uncommitted changes"; exit 1; }
+	@$(clean_tree)
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory release-pack
 
 release-pack:
+	@$(clean_tree)
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)/$(DESIGN)
 	cp $(VIEW_FILES) doc/interface.rst doc/integration.rst $(RELEASE_DIR)/$(DESIGN)/
-	cp build/signoff/$(DESIGN)/report.json $(RELEASE_DIR)/$(DESIGN)/signoff_report.json
-	git rev-parse HEAD > $(RELEASE_DIR)/$(DESIGN)/COMMIT
+	cp $(SIGNOFF_REPORT) $(RELEASE_DIR)/$(DESIGN)/signoff_report.json
+	printf '%s %s\ncommit %s\n' $(DESIGN) $(RELEASE) $$(git rev-parse HEAD) > $(RELEASE_DIR)/$(DESIGN)/RELEASE
 	cd $(RELEASE_DIR)/$(DESIGN) && sha256sum * > SHA256SUMS
-	tar -C $(RELEASE_DIR) -czf $(RELEASE_DIR)/$(DESIGN)-$$(git rev-parse --short HEAD).tar.gz $(DESIGN)
+	tar -C $(RELEASE_DIR) -czf $(RELEASE_DIR)/$(DESIGN)-$(RELEASE)-$$(git rev-parse HEAD).tar.gz $(DESIGN)
 
 # Further DRC draws of the sign-off command on the built layout, one --seed each
 # (build/so-drc<N>), run side by side with make -j, and the count of distinct
