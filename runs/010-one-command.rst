@@ -78,7 +78,7 @@ own check with its failing twins, and exited with status 0::
     SIGNOFF PASS pusch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     project-checks: PASS
     check_floorplan: PASS
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... (final netlist against the RTL, and its copies)
+    equivalence: equivalent, final netlist against the RTL and its copies
 
 This is the design's sign-off in the sense of the requirements. With it the
 RTL check has passed seven times on this layout and failed once.

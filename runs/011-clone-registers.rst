@@ -72,7 +72,7 @@ views, gave SIGNOFF PASS and ran every own check with its failing twins::
     SIGNOFF PASS pusch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     project-checks: PASS
     check_floorplan: PASS
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... (final netlist against the RTL, and its copies)
+    equivalence: equivalent, final netlist against the RTL and its copies
 
 The sign-off figures (timing, power, IR, coverage, bench) equal those of runs
 008 to 010. The RTL check has now run 18 times on this layout: 14 passes and

@@ -50,7 +50,7 @@ From the log of ``make release``::
     SIGNOFF PASS pusch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     project-checks: PASS
     check_floorplan: PASS
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... (final netlist against the RTL, and its copies)
+    equivalence: equivalent, final netlist against the RTL and its copies
 
 The report in the package says ``"verdict": "PASS"`` and ``"release": true``,
 with setup slack +25.25 ps at SS, hold slack +8.8 ps at FF, 0.47% IR drop and
