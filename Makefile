@@ -527,3 +527,27 @@ integration-figures-fails:
 	    INTEGRATION_FIGURES=$(CHECKS_DIR)/integration_figures_bad.rst > $(CHECKS_DIR)/integration_bad.log 2>&1
 	grep "integration_tables: FAIL: .*no_report.json" $(CHECKS_DIR)/integration_bad.log
 	test ! -e $(CHECKS_DIR)/integration_figures_bad.rst
+
+# Cells and area by unit of the synthesized netlist, written as the table that
+# the specification includes. Its twin must fail on a cell that reaches no unit
+# and on a netlist whose totals cannot match.
+UNIT_TABLE := doc/unit_area.rst
+.PHONY: unit-table unit-table-fails placement-picture
+unit-table: $(NETLIST)
+	python3 scripts/unit_table.py $(NETLIST) --lef $(LEF_FILES) --out $(UNIT_TABLE) \
+	    --label "synth/$(DESIGN).v of the flow folder"
+
+unit-table-fails:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/unit_table.py tests/cases/unit_orphan.v --lef $(LEF_FILES) \
+	    > $(CHECKS_DIR)/unit_orphan.log 2>&1
+	grep "unit_table: FAIL: .* reaches no unit" $(CHECKS_DIR)/unit_orphan.log
+	! python3 scripts/unit_table.py tests/cases/unit_unparsed.v --lef $(LEF_FILES) \
+	    > $(CHECKS_DIR)/unit_unparsed.log 2>&1
+	grep "unit_table: FAIL: .* instance statements, but .* were read" $(CHECKS_DIR)/unit_unparsed.log
+
+# Picture of the final layout without its wires, cells coloured by unit
+PLACEMENT_PICTURE := runs/images/placement.png
+placement-picture: $(FINAL)
+	$(PYTHON_EXE) scripts/placement_picture.py --def $(FLOW_DIR)/final/$(DESIGN).def \
+	    --netlist $(FLOW_DIR)/final/$(DESIGN).v --lef $(LEF_FILES) --png $(PLACEMENT_PICTURE)
