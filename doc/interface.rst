@@ -94,7 +94,8 @@ cycle, so that the next subframe sees the slot's state after the break.
 With ``LANES`` = 2 the block takes one beat every two cycles during data
 symbols and four beats every nine cycles during DMRS symbols, so a subframe
 takes 2 x 72 x 9 / 4 + 12 x 72 x 2 = 2,052 cycles when ``elem_valid`` is held
-high (4,032 at ``LANES`` = 1). Beats are issued on a fixed grid: data beats on a
+high, as the testbench's workload measures in run 008 (4,032 cycles at
+``LANES`` = 1, run 001). Beats are issued on a fixed grid: data beats on a
 free-running grid of 4 / L cycles, DMRS beats in a free-running frame of 9
 cycles (16 at L = 1) in which the beat of subcarrier c goes at frame cycle
 (4 / L) x (c mod 4). A DMRS beat that arrives late for its place waits for the
@@ -133,7 +134,8 @@ first numerator read of data symbol d is issued in cycle E + 3 + d x M, and the
 last beat of that symbol is on the port in cycle E + 3 + d x M + 180. The
 latency of 180 cycles is the same for every symbol and every allocation size,
 and the decoder may schedule by it. A whole drain therefore takes 11 x M + 180
-cycles from its first read to its last beat, 972 at 6 PRB.
+cycles from its first read to its last beat, 972 at 6 PRB. The testbench
+measures both figures in run 008.
 
 Context port
 ------------

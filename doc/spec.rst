@@ -40,6 +40,39 @@ handles per cycle. It is 1 or 2. At 4 a DMRS element would need 2.25 accesses
 of the single-port estimate memory per element slot of one cycle, so the
 element rate of 4 / L could not be met.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The table below counts the synthesized netlist at ``LANES`` = 2 by unit. Runs
+007 to 014 synthesize the same 93,119 cells. In the flat netlist only the
+registers, clock gates and SRAMs keep the names of their units, so every other
+cell is given the unit that most of the input pins it drives belong to, working
+back from the registers. A tie goes to the unit that drives most of the cell's
+inputs, and the full rule is stated in ``scripts/unit_map.py``. Copies are the
+registers named as copies, ``name_copy[i]`` in the RTL and ``name_copyN`` from
+synthesis. Copies that the RTL names otherwise, such as the 15 bits of
+``drain_start``, count as plain registers. The wrappers hold the eight SRAMs,
+the 76 clock gates, the ten synchronizer flops and five cells that the rule
+gives them. Areas are the kit's LEF sizes, which give 25,794.7 um2 in all.
+Synthesis reports 25,566.4 um2 because the SRAM's Liberty area is 1,375.9 um2
+against 1,404.5 um2 in its LEF.
+
+.. include:: unit_area.rst
+
+The count corrects the plan's estimate of about 50,000 cells (51,500 by unit).
+The drain is more than twice its estimate. At the first synthesis it was
+already about 39,700 cells, mostly the five first-stage IDFT rows with their
+multipliers and partial-sum rings, the transposing buffer and the 12-point
+engine, and the whole block was 73,059 cells (run 001). The register copies
+that hold every register to 24 loads then took the count to 78,705 (copies
+made by synthesis, run 002), 85,209 (copies in the RTL, run 004) and 93,107
+(multiplier operands as byte products, run 006). The fixes of the second
+review added about 3,600 cells on the way (run 005). So about a fifth of the
+final count came after the first synthesis, most of it with the copies.
+``LANES`` = 1 saves about 6,500 cells (66,567 at the first synthesis) but
+takes 4,032 cycles a subframe against the limit of 2,080, so ``LANES`` stays
+at 2.
+
 Arithmetic
 ----------
 
@@ -206,9 +239,12 @@ The slot's input register takes it at the end of cycle t, the SRAM at the end
 of cycle t + 1, and the slot's output register at the end of cycle t + 2. The
 client selects the slot's read data in cycle t + 3 and registers it at the end
 of that cycle. The read latency seen by a client is therefore four cycles, and a
-write is in the memory at the end of cycle t + 1. The wrapper registers are
-placed next to the SRAM, so each of the long wires to and from the centre of
-the die has a cycle of its own.
+write is in the memory at the end of cycle t + 1. The input and output
+registers split each way between a client and an SRAM into two hops of a cycle
+each, one between the client and the wrapper register and one between that
+register and the SRAM, so a long wire has a cycle of its own in either hop.
+Where the placer puts the wrapper registers, and so which hop carries the long
+wire, is given in the section Floorplan.
 
 Schedules
 ---------
@@ -224,7 +260,8 @@ the DMRS symbols each estimate word is read and written and one DMRS word is
 read per four positions. That is 9 accesses of the estimate memory for 4
 positions, so the input path takes four beats in nine cycles on DMRS symbols.
 Beats outside the allocation take the same time as those inside. A 6-PRB
-subframe takes 2 x 72 x 9 / 4 + 12 x 72 x 2 = 2,052 cycles.
+subframe takes 2 x 72 x 9 / 4 + 12 x 72 x 2 = 2,052 cycles, as the testbench's
+workload measures (run 008).
 
 The filter of a DMRS symbol 1 position reads the word written for the same
 position in DMRS symbol 0 at least 72 beats earlier, and the combiner reads an
@@ -252,7 +289,8 @@ The drain reads symbol d's M / 4 numerator words and M / 4 denominator words
 in M cycles, starting in cycle E + 3 + d x M: in each group of four cycles it
 reads numerator word 18d + g and then denominator word 216 + g. It emits one
 element per cycle with no stall. The latency from a symbol's first read to its
-last LLR is 180 cycles at every size. Each element passes the lane select, a
+last LLR is 180 cycles at every size, which the testbench measures for every
+symbol (run 008). Each element passes the lane select, a
 seven-stage reciprocal (saturating add of the noise term, leading-one
 normalization, exact restoring division), a three-stage normalizing multiply,
 the IDFT and a three-stage demapper to the LLR register. Since no IDFT output
@@ -271,7 +309,8 @@ because the cosine table is exactly symmetric under quarter turns, so the sums
 equal those of the direct formula.
 
 The IDFT is double-buffered: one symbol is taken in while the previous one is
-transformed and emitted. A drain of 12 symbols takes 11M + 180 cycles.
+transformed and emitted. A drain of 12 symbols takes 11M + 180 cycles, 972 at
+6 PRB in the workload (run 008).
 
 Context port
 ~~~~~~~~~~~~
@@ -396,31 +435,55 @@ Floorplan
 ---------
 
 The outline is 5:1 with the long edges north and south, at 54% utilization
-(standard cells, taps and SRAMs over the core). The floorplan script sizes the
-core from the synthesized netlist: the cell area after the scan swap, grown by
-3.5% for placement buffers and repair (the growth measured on the first full
-netlist), plus the taps and the eight SRAMs of 1,404 um2 each, divided by 0.54.
-For the netlist with register copies (78,705 cells) this gives a core of
-493.29 x 96.93 um in a die of 495.45 x 99.09 um, and a placed utilization of
-54.2 to 54.4% over several rebuilds.
+(standard cells, taps and SRAMs over the core), and it was fixed at RTL freeze.
+The floorplan script sizes the core from the synthesized netlist: the cell area
+after the scan swap, grown by 3.5% for placement buffers and repair (the growth
+measured on the first full netlist), plus the taps and the eight SRAMs of
+1,404.5 um2 each, divided by 0.54. For the netlist of runs 007 to 014 (93,119
+cells) it finds 14,558.9 um2 of cells, 1,791.6 um2 more after the scan swap,
+218.7 um2 of taps and 11,235.8 um2 of SRAMs (floorplan log of run 014). This
+gives a core of 516.24 x 101.52 um (376 rows) in a die of 518.40 x 103.68 um
+(53,748 um2, 5.000:1), the outline of runs 006 to 014. The placed design fills
+54.2% of the core (floorplan check, run 007). The clock tree and the hold and
+repair buffers raise that to 57.4% in the final layout (sign-off report of run
+014).
 
-The SRAMs stand upright in one row, centred in the core's height, with slots 0
-and 1 at the west end (mirrored, pins facing east) and slots 2 and 3 at the east
-end (pins facing west). On their sides, as first planned, their 24 nm M4 pins
-cannot be entered: each needs an M4 wire in M4's own direction. Each SRAM has a
-channel of 18 um of rows in front of its pins (14 um is the least that takes
-taps), and the register port gets one more channel at the west edge. The rows
-above and below the SRAMs, 12 and 15 rows after the halos, join the ends with
-the middle.
+The SRAMs stand upright in one row, with slots 0 and 1 at the west end
+(mirrored, pins facing east) and slots 2 and 3 at the east end (pins facing
+west). On their sides, as first planned, their 24 nm M4 pins cannot be entered,
+because each needs an M4 wire in M4's own direction. The row is placed at
+y = 10.80 um, the multiple of 2.16 um (a multiple of both the row height and
+the M4 pitch) nearest the middle of the core, which leaves 9.72 um of core below
+the SRAMs and 7.80 um above them. Each SRAM has a channel of 18 um of rows in front of its pins (14 um is
+the least that takes taps), and the register port gets one more channel at the
+west edge. The rows below and above the SRAMs, 28 and 21 rows outside the 2 um
+halos, join the ends with the middle (layout of run 014).
 
-The centre column, between the channels in front of slot 1's and slot 2's
-SRAMs, takes the drain, IDFT and demapper under the LLR pins. A partial
-placement blockage caps its density at 65% during global placement so that its
-routes fit; it is removed before legalization, because the legalizer counts
-the taps under it as faults, and the floorplan check measures the column's
-placed density instead (38.7%). Nothing else is fenced. The placer puts the wrapper registers of the SRAMs near the
-column, where their clients are, so the long wire lies in each SRAM's own hop
-(SRAM to output register 317 ps of slack, register to SRAM 495 ps, in run 002).
+The centre column lies between the channels in front of slot 1's and slot 2's
+SRAMs, from the east edge of the innermost west SRAM plus its channel to the
+west edge of the innermost east SRAM less its channel. On the layout of run 014
+that is x = 157.95 to 378.41 um, 220.46 um wide. The column is meant for the
+drain, IDFT and demapper under the LLR pins. A partial placement blockage caps
+its density at 65% during global placement so that its routes fit. It is
+removed before legalization, because the legalizer counts the taps under it as
+faults, and the floorplan check measures the placed density instead, between
+the SRAM halos (x = 141.95 to 394.41 um): 39.7% (runs 006 and 007). Between the
+channels alone the placed density is 37.1% (layout of run 014).
+
+Nothing else is fenced, and the placer spreads the units as the picture in the
+README shows. On the placed design of run 014 the drain has 53% of its cells in
+the column and 47% at the west end around the SRAMs of slots 0 and 1. The
+channel estimator (90% of its cells) and the combiner (66%) sit at the east end
+around the SRAMs of slots 2 and 3, and the context port (90%) and the register
+port (99%) in the column. The wrapper registers of slots 0, 1 and 3 lie mostly
+near the column, where their clients are, and those of slot 2, whose SRAMs are
+the nearest to the column on the east, beside its SRAMs. For the outer SRAMs the
+long wire therefore lies in the hop between the SRAM and its wrapper register.
+At SS in func mode, with 5% OCV, the path from an SRAM to its output register
+has at least 157 ps of slack and the path from an input register to its SRAM at
+least 317 ps, both at slot 0's estimate memory, the one farthest from the column
+(static timing of the final netlist with its extracted parasitics, layout of run
+014). Both are estimates, because the SRAM has a typical timing view only.
 
 Pins follow the data flow: the element stream on the south edge, the LLR port
 in the middle of the north edge with the context load and store ports on either
@@ -433,8 +496,8 @@ M9 straps, which join every M6 strap to the mesh of 1.6 um straps every
 10.8 um on M8 and M9. The M9 straps are the block's supply pins. The M7 straps
 are needed because M6 and M8 both run east-west: a stack from M6 straight to
 M9 needs an M8 pad beside the M8 strap, and a wide M8 strap leaves no room for
-most of them. Over each SRAM, M5
-straps every 2.304 um cross its M4 supply stripes.
+most of them. Over each SRAM, M5 straps every 2.304 um cross its M4 supply
+stripes.
 
 Clocking
 --------
