@@ -290,10 +290,10 @@ in M cycles, starting in cycle E + 3 + d x M: in each group of four cycles it
 reads numerator word 18d + g and then denominator word 216 + g. It emits one
 element per cycle with no stall. The latency from a symbol's first read to its
 last LLR is 180 cycles at every size, which the testbench measures for every
-symbol (run 008). Each element passes the lane select, a
-seven-stage reciprocal (saturating add of the noise term, leading-one
-normalization, exact restoring division), a three-stage normalizing multiply,
-the IDFT and a three-stage demapper to the LLR register. Since no IDFT output
+symbol (run 008). Each element passes the lane select, a seven-stage
+reciprocal (saturating add of the noise term, leading-one normalization, exact
+restoring division), a three-stage normalizing multiply, the IDFT and a
+three-stage demapper to the LLR register. Since no IDFT output
 exists before the last input of its symbol, the pipeline takes 36 + 2M cycles,
 and a delay line of 144 - 2M cycles after the demapper makes every size take as
 long as M = 72. The delay line carries only the 24 LLR bits (position, symbol
