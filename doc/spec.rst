@@ -462,7 +462,7 @@ halos, join the ends with the middle (layout of run 014).
 The centre column lies between the channels in front of slot 1's and slot 2's
 SRAMs, from the east edge of the innermost west SRAM plus its channel to the
 west edge of the innermost east SRAM less its channel. On the layout of run 014
-that is x = 157.95 to 378.41 um, 220.46 um wide. The column is meant for the
+that is x = 157.95 to 378.41 um, 220.47 um wide. The column is meant for the
 drain, IDFT and demapper under the LLR pins. A partial placement blockage caps
 its density at 65% during global placement so that its routes fit. It is
 removed before legalization, because the legalizer counts the taps under it as
