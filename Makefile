@@ -42,23 +42,28 @@ FINAL     := $(FLOW_DIR)/final/$(DESIGN).odb
 # Stage stamps
 # Every stage depends on the database before it and on a stamp, which lists the
 # SHA-256 of each checkout file that the stage reads and the make variables that
-# it sees. The stamp is rewritten only when that list changes, so a stage reruns
-# on new content and never on a newer date alone, as in a build folder used from
-# a fresh clone. Its lines run under make -n too and bring the stamps up to
-# date, so that make -n shows only the stages whose inputs changed.
+# it sees. The list is made afresh as make reads this file, and a stamp whose
+# list differs depends on FORCE and is rewritten. A stage therefore reruns on new
+# content and never on a newer date alone, as in a build folder used from a
+# fresh clone, and make -n shows the stages whose inputs changed without
+# writing anything.
 STAMP_DIR       := $(FLOW_DIR)/stamps
 STAMP_VARIABLES := DESIGN THREADS PLATFORM SDC LIB_FILES FAST_LIB_FILES LEF_FILES SYNTHESIZE LAYOUT
 
-# $(call stamp,NAME,FILES,VARIABLES) gives the stamp's path; FILES and VARIABLES
-# add to the common list.
-stamp = $(eval stamp_files_$(1) := $(2))$(eval stamp_variables_$(1) := $(3))$(STAMP_DIR)/$(1).sha256
+# $(call stamp,NAME,FILES,VARIABLES) gives the path of stamp NAME and makes its
+# rule; FILES and VARIABLES add to the common list.
+stamp = $(if $(2),,$(error stamp $(1): no input files))$(eval $(call stamp_rule,$(1),$(2),$(3)))$(STAMP_DIR)/$(1).sha256
+
+# A missing input file changes the list, and the sha256sum of the recipe then
+# fails the stamp and with it the stage.
+define stamp_rule
+stamp_list_$(1) = { sha256sum $(2) && printf '%s\n' $(foreach variable,$(STAMP_VARIABLES) $(3),'$(variable) = $($(variable))'); }
+$(STAMP_DIR)/$(1).sha256: $$(if $$(shell $$(stamp_list_$(1)) 2>&1 | cmp -s - $(STAMP_DIR)/$(1).sha256 || echo new),FORCE)
+	@mkdir -p $$(@D) && $$(stamp_list_$(1)) > $$@.new || { rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@ && echo "$(1): new inputs"
+endef
 
 .PHONY: FORCE
-$(STAMP_DIR)/%.sha256: FORCE
-	+@mkdir -p $(@D) && { sha256sum $(or $(stamp_files_$*),$(error stamp $*: no input files)) && \
-	    printf '%s\n' $(foreach variable,$(STAMP_VARIABLES) $(stamp_variables_$*),'$(variable) = $($(variable))'); \
-	    } > $@.new || { rm -f $@.new; exit 1; }
-	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: new inputs"; fi
 
 # Synthesis
 synth: $(NETLIST)
