@@ -8,10 +8,16 @@ load_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Tree
-# The SRAMs' clock pins stay sinks of clk_core's tree, which balances them with
-# the wrapper registers beside them (within 11 ps).
+# One tree from the west pin, whose top levels run along the core's centre line
+# to the middle of the die and branch there to both SRAM ends and the column.
+# The builder balances the branches behind the clock gates against the free
+# registers only when it builds them together from the pin; built below a
+# trunk of our own, each gate got a tree of its own and registers lay 495 ps
+# apart. The SRAMs' clock pins stay sinks of the same tree as the wrapper
+# registers beside them. Every clock net above the registers gets double width
+# and spacing, so that routing adds less to the skew that the builder foresees.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_skew
+    -max_skew $clock_skew -apply_ndr $clock_ndr
 
 # clk_cfg latency
 # In scan shift and capture the tester drives both clocks in phase, so every path

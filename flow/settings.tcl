@@ -65,9 +65,13 @@ set v8_cut_pitch     0.114
 set place_density    0.60
 
 # Clock tree
+# The tree's cells are SLVT. Its 11 to 13 levels carry the clock 518 um from the
+# west pin to the far end, and in LVT that took up to 436 ps, of which 10% is
+# lost again to the early and late derates between any two registers.
 set clock_wire_layer  M5
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_ndr         full
 set clock_skew        30
 set clock_latency_step 20
 set hold_margin       10
