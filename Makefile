@@ -50,8 +50,8 @@ FINAL     := $(FLOW_DIR)/final/$(DESIGN).odb
 STAMP_DIR       := $(FLOW_DIR)/stamps
 STAMP_VARIABLES := DESIGN THREADS PLATFORM SDC LIB_FILES FAST_LIB_FILES LEF_FILES SYNTHESIZE LAYOUT
 
-# $(call stamp,NAME,FILES,VARIABLES) gives the path of stamp NAME and makes its
-# rule; FILES and VARIABLES add to the common list.
+# $(call stamp,NAME,FILES,VARIABLES) makes the rule of stamp NAME and gives its
+# path. FILES and VARIABLES add to the common list.
 stamp = $(if $(2),,$(error stamp $(1): no input files))$(eval $(call stamp_rule,$(1),$(2),$(3)))$(STAMP_DIR)/$(1).sha256
 
 # A missing input file changes the list, and the sha256sum of the recipe then
