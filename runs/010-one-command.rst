@@ -78,7 +78,9 @@ own check with its failing twins, and exited with status 0::
     SIGNOFF PASS pusch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     project-checks: PASS
     check_floorplan: PASS
-    equivalence: equivalent, final netlist against the RTL and its copies
+
+The same run proved the final netlist equal to the RTL, in two proofs with
+the register copies matched to their sources (``make equivalence-final``).
 
 This is the design's sign-off in the sense of the requirements. With it the
 RTL check has passed seven times on this layout and failed once.

@@ -72,7 +72,9 @@ views, gave SIGNOFF PASS and ran every own check with its failing twins::
     SIGNOFF PASS pusch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     project-checks: PASS
     check_floorplan: PASS
-    equivalence: equivalent, final netlist against the RTL and its copies
+
+The same run proved the final netlist equal to the RTL, in two proofs with
+the register copies matched to their sources (``make equivalence-final``).
 
 The sign-off figures (timing, power, IR, coverage, bench) equal those of runs
 008 to 010. The RTL check has now run 18 times on this layout: 14 passes and

@@ -96,8 +96,10 @@ new script and make targets) rebuilt the final DEF of run 008 byte for byte
     SIGNOFF PASS pusch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     project-checks: PASS
     check_floorplan: PASS
-    equivalence: equivalent, final netlist against the RTL and its copies
     make signoff rc=0 4745 s
+
+The same run proved the final netlist equal to the RTL, in two proofs with
+the register copies matched to their sources (``make equivalence-final``).
 
 Its DRC took the default draw, the same 115 windows as the draw of run 009.
 

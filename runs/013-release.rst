@@ -50,7 +50,9 @@ From the log of ``make release``::
     SIGNOFF PASS pusch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     project-checks: PASS
     check_floorplan: PASS
-    equivalence: equivalent, final netlist against the RTL and its copies
+
+The same run proved the final netlist equal to the RTL, in two proofs with
+the register copies matched to their sources (``make equivalence-final``).
 
 The report in the package says ``"verdict": "PASS"`` and ``"release": true``,
 with setup slack +25.25 ps at SS, hold slack +8.8 ps at FF, 0.47% IR drop and

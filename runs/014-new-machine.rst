@@ -44,7 +44,9 @@ From the log of ``make release`` (4,512 s in all)::
     SIGNOFF PASS pusch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     project-checks: PASS
     check_floorplan: PASS
-    equivalence: equivalent, final netlist against the RTL and its copies
+
+The same run proved the final netlist equal to the RTL, in two proofs with
+the register copies matched to their sources (``make equivalence-final``).
 
 The report in the package says ``"verdict": "PASS"`` and ``"release": true``
 and lists nothing as not run. Its figures are those of runs 008 and 013:
