@@ -468,7 +468,7 @@ release-pack:
 	@$(clean_tree)
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)/$(DESIGN)
-	cp $(VIEW_FILES) doc/interface.rst doc/integration.rst $(RELEASE_DIR)/$(DESIGN)/
+	cp $(VIEW_FILES) doc/interface.rst doc/integration.rst doc/integration_figures.rst $(RELEASE_DIR)/$(DESIGN)/
 	cp $(SIGNOFF_REPORT) $(RELEASE_DIR)/$(DESIGN)/signoff_report.json
 	printf '%s %s\ncommit %s\n' $(DESIGN) $(RELEASE) $$(git rev-parse HEAD) > $(RELEASE_DIR)/$(DESIGN)/RELEASE
 	cd $(RELEASE_DIR)/$(DESIGN) && sha256sum * > SHA256SUMS
@@ -556,3 +556,14 @@ PLACEMENT_PICTURE := runs/images/placement.png
 placement-picture: $(FINAL)
 	$(PYTHON_EXE) scripts/placement_picture.py --def $(FLOW_DIR)/final/$(DESIGN).def \
 	    --netlist $(FLOW_DIR)/final/$(DESIGN).v --lef $(LEF_FILES) --png $(PLACEMENT_PICTURE)
+
+# Picture of clk_core's tree on the final layout, each clock cell joined to its
+# loads by a straight line
+CLOCK_TREE_PICTURE := $(CHECKS_DIR)/clock_tree.png
+.PHONY: clock-tree-picture
+clock-tree-picture: $(FINAL)
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_DESIGN=$(FINAL) CLOCK_EDGES=$(CHECKS_DIR)/clock_tree_edges.tsv \
+	    $(call layout_check,scripts/clock_tree_edges.tcl,$(CHECKS_DIR)/clock_tree_edges.log,clock_tree_edges)
+	klayout -zz -r scripts/clock_tree_picture.py -rd edges=$(CHECKS_DIR)/clock_tree_edges.tsv \
+	    -rd png=$(CLOCK_TREE_PICTURE) -rd width=1600
