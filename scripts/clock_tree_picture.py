@@ -2,7 +2,9 @@
 
 Run as: klayout -zz -r scripts/clock_tree_picture.py -rd edges=FILE -rd png=FILE -rd width=PIXELS
 Each edge is drawn straight from a clock cell to a load, so the picture shows
-the tree's topology, not its routed wires.
+the tree's topology, not its routed wires: red for the first four levels from
+the port, dark blue for the next four, light blue below, green into a clock
+gate and grey into a register or SRAM.
 """
 import os
 
@@ -13,8 +15,9 @@ styles = [
     ("outline", "#000000", 0.0),
     ("sink", "#c8c8c8", 0.15),
     ("gated", "#2ca02c", 0.6),
-    ("lower", "#1f77b4", 0.6),
-    ("upper", "#d62728", 1.2),
+    ("lower", "#9ecae1", 0.4),
+    ("middle", "#1f77b4", 0.8),
+    ("upper", "#d62728", 1.4),
 ]
 
 rows = []
@@ -30,9 +33,7 @@ with open(edges) as table:
 if not any(kind == "die" for _, kind, *_ in rows):
     raise RuntimeError(f"clock_tree_picture: {edges} gives no die")
 
-# Levels above the leaves: the top third of the buffer levels is the trunk
-buffer_levels = [level for level, kind, *_ in rows if kind in ("buffer", "gate")]
-top = max(buffer_levels) if buffer_levels else 0
+# Levels from the port: the first four, the next four, and the rest
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -52,8 +53,10 @@ for level, kind, x1, y1, x2, y2 in rows:
         line("sink", x1, y1, x2, y2)
     elif kind == "gate":
         line("gated", x1, y1, x2, y2)
-    elif level < top / 3.0:
+    elif level < 4:
         line("upper", x1, y1, x2, y2)
+    elif level < 8:
+        line("middle", x1, y1, x2, y2)
     else:
         line("lower", x1, y1, x2, y2)
 
