@@ -205,9 +205,9 @@ project-checks:
 	if [ -n "$$failed" ]; then echo "project-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "project-checks: PASS"
 
-# SLVT share of the synthesized and the placed design
-VT_SHARE_DESIGNS := $(NETLIST) $(FLOW_DIR)/place/$(DESIGN).def
-check-vt-share: $(NETLIST) $(PLACE)
+# SLVT share of the synthesized, the placed and the final design
+VT_SHARE_DESIGNS := $(NETLIST) $(FLOW_DIR)/place/$(DESIGN).def $(FLOW_DIR)/final/$(DESIGN).def
+check-vt-share: $(NETLIST) $(PLACE) $(FINAL)
 	@failed=0; \
 	for design in $(VT_SHARE_DESIGNS); do \
 	    python3 scripts/check_vt_share.py $$design || failed=1; \
