@@ -143,3 +143,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - as run 008 (the same layout)
      - 0
      - 16,972 (placed)
+   * - `015 <015-clock-tree.rst>`_
+     - b8093f7
+     - clock tree by branch, trials from the placement of run 014, the SLVT tree with double-width nets; ``make signoff --record`` from a clean checkout: SIGNOFF PASS, every own check
+     - +26.0 (flow); +32.75 at sign-off
+     - 0
+     - +10.1 (flow); +7.65 at sign-off
+     - 468 tracks over the adjusted capacity on 425 edges, none over the real one (298 on 280 before)
+     - 0
+     - 18,370.9 (final)
