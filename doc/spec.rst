@@ -445,8 +445,8 @@ cells) it finds 14,558.9 um2 of cells, 1,791.6 um2 more after the scan swap,
 gives a core of 516.24 x 101.52 um (376 rows) in a die of 518.40 x 103.68 um
 (53,748 um2, 5.000:1), the outline of runs 006 to 014. The placed design fills
 54.2% of the core (floorplan check, run 007). The clock tree and the hold and
-repair buffers raise that to 57.4% in the final layout (sign-off report of run
-014).
+repair buffers raise that to 56.9% in the final layout (sign-off report of run
+015).
 
 The SRAMs stand upright in one row, with slots 0 and 1 at the west end
 (mirrored, pins facing east) and slots 2 and 3 at the east end (pins facing
@@ -480,10 +480,10 @@ near the column, where their clients are, and those of slot 2, whose SRAMs are
 the nearest to the column on the east, beside its SRAMs. For the outer SRAMs the
 long wire therefore lies in the hop between the SRAM and its wrapper register.
 At SS in func mode, with 5% OCV, the path from an SRAM to its output register
-has at least 157 ps of slack and the path from an input register to its SRAM at
-least 317 ps, both at slot 0's estimate memory, the one farthest from the column
+has at least 214 ps of slack and the path from an input register to its SRAM at
+least 370 ps, both at slot 0's estimate memory, the one farthest from the column
 (static timing of the final netlist with its extracted parasitics, layout of run
-014). Both are estimates, because the SRAM has a typical timing view only.
+015). Both are estimates, because the SRAM has a typical timing view only.
 
 Pins follow the data flow: the element stream on the south edge, the LLR port
 in the middle of the north edge with the context load and store ports on either
@@ -502,15 +502,53 @@ stripes.
 Clocking
 --------
 
-``clk_core`` enters on the west edge and is distributed by a buffered tree of
-BUFx12f and BUFx16f cells, built for 30 ps of skew, with its wires estimated on
-M5 and routed on M5 to M7. The SRAM clock pins are sinks of the same tree as
-the registers beside them, and never hang below a clock gate. ``clk_cfg`` has a
-tree of its own at the west end, where the register port's clk_cfg side sits.
-The tree is the tool's own, built from the west pin; a designed trunk was not
-built, since the tool's tree already holds 19 ps of skew over the 490 um length
-and a trunk would add latency and lose the balance of the gated branches. The
-SRAM clock pins land within -11 to +5 ps of their wrapper registers. The
-clk_cfg tree is delayed by 13 buffers ahead of its root to clk_core's latency
-(452 against 458 ps), because the two clocks are timed together in shift mode
-and hold on the paths between them failed by up to 116 ps without it.
+``clk_core`` enters on the west edge and reaches its 24,504 sinks through one
+buffered tree of SLVT BUFx12f and BUFx16f cells, built from the west pin for
+30 ps of skew with its wires estimated on M5. The tree's top levels run from
+the pin along the core's centre line to the middle of the die, and branch
+there to the two SRAM ends and the centre column, as the picture in the
+record of run 015 shows. Every clock net above the registers is routed on M5 to M7 at double
+width and spacing. The SRAM clock pins are sinks of the same tree as the
+registers beside them and never hang below a clock gate. The branches behind
+the 76 clock gates are balanced against the free registers by the tree
+builder, which does this only when it builds the whole tree from the pin.
+
+We aim at a spread of at most 50 ps at SS. On the routed layout of run 015
+the sinks' insertion delay at SS lies between 306.5 and 334.2 ps (27.8 ps
+apart), and the means of the branches differ by
+at most 9.1 ps:
+
+=================================  ======  ==============  ==============
+Branch at SS (run 015)             Sinks   Insertion (ps)  Mean (ps)
+=================================  ======  ==============  ==============
+behind a clock gate, west end      7,202   311.0 to 331.1  322.7
+behind a clock gate, centre        10,999  310.7 to 332.6  322.5
+behind a clock gate, east end      4,498   308.2 to 332.1  321.2
+free registers, west end           41      312.8 to 328.1  317.3
+free registers, centre             1,589   314.6 to 334.2  323.5
+free registers, east end           167     315.8 to 333.7  326.4
+SRAM clock pins, west end          4       306.5 to 331.9  318.7
+SRAM clock pins, east end          4       319.1 to 320.5  319.7
+=================================  ======  ==============  ==============
+
+The clock report of ``make clock-report`` counts from the earliest arrival
+under the early derate to the latest under the late one, 266.9 to 334.3 ps
+(67.3 ps), above the aim. Of that, about 32 ps is the 5% early and 5% late
+derate on the insertion itself, which clock reconvergence pessimism removal
+takes back on every path whose registers share the tree down to their
+leaves. The derate part grows with the insertion, which is why the tree uses
+SLVT cells: with LVT cells the same tree took 390.8 to 436.1 ps, and the
+report read 97.9 ps. The insertion cannot shrink much further, because the
+tree has to carry the clock 518 um from the west pin to the east end, through
+11 to 13 levels of about 25 ps each.
+
+A trunk of our own from the west pin to the middle of the die, with the tree
+built below it and below each clock gate, was tried in run 015 and not kept.
+The builder then gave each gate a tree of its own, unbalanced against the
+rest, and registers lay 495 ps apart.
+
+``clk_cfg`` has a tree of its own at the west end, where the register port's
+clk_cfg side sits. Ten buffers in series ahead of its root delay it to
+clk_core's mean latency (348 against 366 ps when the tree is built), because
+the two clocks are timed together in shift mode and hold on the paths between
+them would fail without it.
