@@ -152,3 +152,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - 468 tracks over the adjusted capacity on 425 edges, none over the real one (298 on 280 before)
      - 0
      - 18,370.9 (final)
+   * - `016 <016-release-1.0.rst>`_
+     - 38a1db0
+     - ``make release`` of release 1.0 from a fresh clone: SIGNOFF PASS under the release bars, every own check, the DEF of run 015, the 1.0 package; CI passes
+     - +26.0 (flow); +32.75 at sign-off
+     - 0
+     - +10.1 (flow); +7.65 at sign-off
+     - as run 015 (the same layout)
+     - 0
+     - 18,370.9 (final)
