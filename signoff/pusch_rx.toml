@@ -51,7 +51,7 @@ reason = "held by the sending side from request to acknowledge, and read only on
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "pin resets, asserted at once and released through rst_sync in each domain"
+reason = "pin resets, sampled by rst_sync in each domain for assertion and release alike"
 
 [[crossing]]
 scheme = "other"
