@@ -164,7 +164,7 @@ early: $(PLACE)
 PLACED_CHECKS := equivalence early check-floorplan check-floorplan-fails
 ci:
 	@failed=""; \
-	for step in signoff-quick place $(PLACED_CHECKS); do \
+	for step in signoff-quick bench-reset-window-fails place $(PLACED_CHECKS); do \
 	    case "$$failed" in *place*) failed="$$failed $$step"; continue;; esac; \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -307,6 +307,31 @@ scan-flush-fails:
 	grep "chain [57] length 3 .* FAIL" $(CHECKS_DIR)/scan_flush_bad/run.log
 	test $$(grep -c "length 3 .* FAIL" $(CHECKS_DIR)/scan_flush_bad/run.log) -eq 2
 
+# The bench's port checks across a core reset must fail on each design that
+# tests/cases/bench_reset_window_*.sed makes from rtl/: llr_valid or ctx_st_valid
+# high on the second edge after rst_core_n falls, or on the second after it rises.
+# Each script must change the RTL, the run must end in BENCH FAIL, and its log must
+# hold the message that the script's "# expect:" line names.
+BENCH_FILES         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+RESET_WINDOW_DIR    := $(CHECKS_DIR)/reset_window
+RESET_WINDOW_CASES  := $(wildcard tests/cases/bench_reset_window_*.sed)
+.PHONY: bench-reset-window-fails
+bench-reset-window-fails:
+	@test -n "$(RESET_WINDOW_CASES)" || { echo "bench_reset_window: FAIL: no bad designs"; exit 1; }
+	@test -n "$(BENCH_FILES)" || { echo "bench_reset_window: FAIL: no bench files in design.json"; exit 1; }
+	@for script in $(RESET_WINDOW_CASES); do \
+	    name=$$(basename $$script .sed); dir=$(RESET_WINDOW_DIR)/$$name; \
+	    expect=$$(sed -n 's/^# expect: //p' $$script); \
+	    test -n "$$expect" || { echo "bench_reset_window: FAIL: $$script names no message"; exit 1; }; \
+	    rm -rf $$dir && mkdir -p $$dir/rtl && cp rtl/*.sv $$dir/rtl/ && sed -i -f $$script $$dir/rtl/*.sv; \
+	    ! diff -rq rtl $$dir/rtl > /dev/null || { echo "bench_reset_window: FAIL: $$script changes nothing"; exit 1; }; \
+	    printf '%s\n' $(patsubst rtl/%,$$dir/rtl/%,$(RTL_FILES)) tests/models/ICGx2_ASAP7_75t_L.sv $(BENCH_FILES) > $$dir/files.f; \
+	    timeout 300 $(call simulate,$$dir/files.f,pusch_rx_tb,1) +test=resets > $$dir/run.log 2>&1; \
+	    grep -q "^BENCH FAIL" $$dir/run.log || { echo "bench_reset_window: FAIL: $$name did not fail"; tail -5 $$dir/run.log; exit 1; }; \
+	    grep -m1 "protocol: $$expect" $$dir/run.log || { echo "bench_reset_window: FAIL: $$name failed without: $$expect"; grep BENCH $$dir/run.log | head -5; exit 1; }; \
+	    echo "bench_reset_window: $$name fails as it must"; \
+	done
+
 # Proofs that mutants which survive the bench change no output. Each folder
 # tests/proofs/mutantN holds a harness or miter, the sby file and a patch that
 # makes the mutated or checked module from rtl/. A task that does not end in
@@ -437,7 +462,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL) $(VIEWS_STA
 # fails it.
 FLOW_STAGES := synth floorplan power scan place cts shift route detail eco final
 SIGNOFF_CHECKS := views signoff-run project-checks check-floorplan check-floorplan-fails \
-    sram-access equivalence-final
+    sram-access equivalence-final bench-reset-window-fails
 signoff:
 	rm -rf $(addprefix $(FLOW_DIR)/,$(FLOW_STAGES)) $(VIEWS_DIR)
 	$(MAKE) --no-print-directory gds

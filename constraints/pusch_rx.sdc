@@ -44,6 +44,10 @@ if {$mode ne "shift"} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
+# test_mode is constant in every mode, so its input delay is nominal; it has one
+# so that every input port is constrained.
+set_input_delay -clock clk_core 0 [get_ports test_mode]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -45,10 +45,10 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance sl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 
 # Constraint checks
-# The flow stops on an unconstrained endpoint, an unclocked register or a loop. The
-# pin resets have a delay bound in place of an input delay, so that check is left out.
+# The flow stops on an input without an input delay, an unconstrained endpoint, an
+# unclocked register or a loop.
 set findings [with_output_to_variable text {
-    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    check_setup -verbose -no_input_delay -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }]
 set report [open $stage_dir/check_setup.rpt w]
 puts $report $text

@@ -91,11 +91,12 @@ module protocol_checks (
   end
 
   // Rising edges since the core reset pin fell (while it is low) or rose (while it
-  // is high). The core enters reset on the second or third edge after the pin
-  // falls, so its outputs are low after the third; it leaves reset on the second
-  // or third edge after the pin rises, and the readies stay low for a cycle more.
-  // Levels are checked at the falling edge, in the middle of the cycle, where a
-  // netlist without delays gives the same values as the RTL.
+  // is high). The port gates close with the second edge after the pin falls and
+  // stay closed through the release edge, the third after the pin rises, so all
+  // four outputs are low from the second edge after the fall through the second
+  // after the rise; elem_ready and ctx_ld_ready may rise in the cycle that the
+  // release edge begins. Levels are checked at the falling edge, in the middle of
+  // the cycle, where a netlist without delays gives the same values as the RTL.
   int core_low_edges = 0;
   int core_high_edges = 100;
 
@@ -110,22 +111,20 @@ module protocol_checks (
   end
 
   always @(negedge clk_core) begin
-    bit in_reset;
-    bit leaving;
+    bit closed;
 
-    in_reset = !rst_core_n && core_low_edges >= 3;
-    leaving = rst_core_n && core_high_edges <= 2;
-    if (checking && !test_mode) begin
-      if ((in_reset || leaving) && elem_ready !== 1'b0) begin
+    closed = (!rst_core_n && core_low_edges >= 2) || (rst_core_n && core_high_edges <= 2);
+    if (checking && !test_mode && closed) begin
+      if (elem_ready !== 1'b0) begin
         fail($sformatf("elem_ready high %0d edges into a core reset or %0d after it", core_low_edges, core_high_edges));
       end
-      if ((in_reset || leaving) && ctx_ld_ready !== 1'b0) begin
+      if (ctx_ld_ready !== 1'b0) begin
         fail($sformatf("ctx_ld_ready high %0d edges into a core reset or %0d after it", core_low_edges, core_high_edges));
       end
-      if ((in_reset || (rst_core_n && core_high_edges <= 1)) && llr_valid !== 1'b0) begin
+      if (llr_valid !== 1'b0) begin
         fail($sformatf("llr_valid high %0d edges into a core reset or %0d after it", core_low_edges, core_high_edges));
       end
-      if ((in_reset || (rst_core_n && core_high_edges <= 1)) && ctx_st_valid !== 1'b0) begin
+      if (ctx_st_valid !== 1'b0) begin
         fail($sformatf("ctx_st_valid high %0d edges into a core reset or %0d after it", core_low_edges, core_high_edges));
       end
     end
