@@ -4,15 +4,15 @@ pusch_rx interface
 This is what the SoC sees of pusch_rx at its pins and through its registers.
 The arithmetic behind the LLR values is given in the specification, section
 Arithmetic. Cycle numbers count rising edges of ``clk_core`` unless a clock is
-named.
+named, and cycle n is the ``clk_core`` cycle that ends with rising edge n.
 
 Ports
 -----
 
 Every port is registered next to its pin, except ``ctx_st_ready``, which drives
 the enable of the store output stage directly. Ready and valid outputs are the
-AND of their register and the synchronized reset of their domain, so they fall
-as soon as the reset asserts.
+AND of their register and the synchronized reset of their domain, so they close
+one edge before the logic enters reset (see Resets).
 
 ============================  =====  ======  ========  ==========================================
 Port                          Dir    Width   Clock     Meaning
@@ -76,7 +76,8 @@ always opens a new subframe. Any other beat must be the next one in the order
 above, with the slot and hop of its subframe. A malformed beat, or one out of
 order, is a stream error. It increments ``STREAM_ERRORS`` once, sets
 ``ERRORS.stream``, and it and the rest of its subframe are discarded until the
-next subframe opens. Beats that arrive while no subframe is open are discarded
+next subframe opens. The beat that causes a stream error is not counted in
+``DROPPED``. Beats that arrive while no subframe is open are discarded
 without a count. A subframe cut short by a new one (or by an error) is closed as
 broken: it sets ``SLOT_STATUS.broken`` and is not counted as a repetition.
 
@@ -84,12 +85,15 @@ A malformed beat is a stream error even when no subframe is open. Beats of a
 subframe that is not taken are checked too, and an out-of-order beat among them
 is a stream error, but such a subframe is never reported as broken.
 
-A subframe is taken by its slot when the slot is ACTIVE and accepting in the
-cycle its first beat is checked, which is the cycle the beat issues to the
-estimator. Otherwise every beat of it is discarded and counted in ``DROPPED``.
-ARM executed in the same cycle as that check leaves the outcome free; one cycle
-earlier the subframe is taken. After a break or an error the check waits one
-cycle, so that the next subframe sees the slot's state after the break.
+A subframe is taken by its slot when the slot is ACTIVE and accepting both in
+the cycle its first beat is first checked and in the cycle that beat issues to
+the estimator, at its place in the frame. Otherwise every beat of it is
+discarded and counted in ``DROPPED``. The first check is in the second cycle
+after the beat is taken when no beat waits ahead of it, and one cycle later
+after a break or an error. An ARM executed before the first check takes the
+subframe, and one executed in it leaves the outcome free. A STOP executed in
+the cycle the first beat issues, or later, lets the subframe complete and ends
+the slot after it. A command between the two drops the subframe whole.
 
 With ``LANES`` = 2 the block takes one beat every two cycles during data
 symbols and four beats every nine cycles during DMRS symbols, so a subframe
@@ -101,7 +105,8 @@ cycles (16 at L = 1) in which the beat of subcarrier c goes at frame cycle
 (4 / L) x (c mod 4). A DMRS beat that arrives late for its place waits for the
 same place in the next frame, so gaps in the stream can cost up to one frame
 each. Beats that are discarded (no subframe open, after an error, or for a slot
-not taking) leave at one per cycle.
+not taking) leave at two beats every three cycles while ``elem_valid`` is held
+high.
 
 LLR beat
 --------
@@ -159,8 +164,13 @@ and including the one with ``ctx_ld_last``, and leaves the image invalid
 (``SLOT_STATUS.valid`` low). LOAD and SWAP clear the slot's valid bit when they
 start. A good load sets it again, takes the slot's progress and damaged bit
 from the header and clears ``SLOT_STATUS.broken``; a failed load changes
-neither the progress nor the broken and damaged bits. The header's unused bits are ignored. A store sends the image in the same order with
-``ctx_st_last`` on beat 414 and zeros in the header's unused bits.
+neither the progress nor the broken and damaged bits. A LOAD or SWAP changes
+valid, progress and damaged, or sets ``ERRORS.load``, in its first cycle not
+busy, so the load half of a SWAP takes effect only when the whole SWAP ends.
+The header's unused bits are ignored. A store sends the image in the same
+order with ``ctx_st_last`` on beat 414 and zeros in the header's unused bits.
+While ``ctx_st_ready`` is low, ``ctx_st_valid``, ``ctx_st_data`` and
+``ctx_st_last`` hold.
 
 LOAD and STORE move one beat per cycle when the neighbour keeps up. SWAP stores
 the slot's image and loads a new one in the same pass, word by word, and moves
@@ -178,14 +188,15 @@ again for the next access once ``cfg_ack`` has fallen.
 
 ``cfg_req`` is registered at the pin on a rising edge of ``clk_cfg`` and then
 passes two ``clk_core`` flops. The access executes in the next ``clk_core``
-cycle, cycle E, the third ``clk_core`` rising edge after the ``clk_cfg`` edge
-that registered the request. A write takes effect from the end of cycle E, and
-a read returns the value of cycle E. The acknowledge then returns through two
-``clk_cfg`` flops and the ``cfg_ack`` register.
+cycle, cycle E, which ends with the third ``clk_core`` rising edge after the
+``clk_cfg`` edge that registered the request. A write takes effect from the end
+of cycle E, and a read returns the value of cycle E. The acknowledge then
+returns through two ``clk_cfg`` flops and the ``cfg_ack`` register.
 
 Addresses are byte addresses of 32-bit registers, decoded in full. Reads of
 addresses not listed, or not a multiple of 4, return zero, and writes to them
-do nothing. Every access is acknowledged. When a clearing write to ERRORS,
+do nothing. Bits that no table names read 0 and are ignored when written.
+Every access is acknowledged. When a clearing write to ERRORS,
 STREAM_ERRORS or DROPPED meets an event in the same cycle, the event is kept:
 the bit is set, or the counter reads 1.
 
@@ -260,9 +271,10 @@ it also clears the accumulators' fresh bit and the fresh bit of that hop. When
 repetitions done reaches R, or at the end of a subframe with stop pending, the
 slot stops taking subframes and returns to IDLE once its last memory access has
 been made. A broken subframe changes neither count nor fresh bits, and ends a
-pending stop like a complete one. When STOP meets no open subframe, a subframe
-whose first beat is checked in the two cycles before the slot ends is taken
-whole, and the slot ends after it; one checked later is dropped whole.
+pending stop like a complete one. When STOP meets no open subframe, the slot
+ends two cycles later, unless the first beat of a subframe issues in cycle E:
+that subframe completes and the slot ends after it. A subframe whose first beat
+was checked but issues after cycle E is dropped whole (see Element stream).
 
 A broken subframe damages the image when it wrote a word that holds an
 accumulation: a numerator or denominator word while the accumulators were not
@@ -278,52 +290,73 @@ header, so a damaged image stays damaged when it is loaded again.
 Busy intervals
 ~~~~~~~~~~~~~~
 
-A slot is busy from the cycle it leaves a state until its previous owner has
-finished, and refuses commands meanwhile. A command may execute in the first
-cycle that the slot is not busy, which is the cycle given below.
+A slot that leaves ACTIVE is IDLE and busy until the input path has finished.
+DRAINING and CONTEXT last until the cycle given below, in which the slot is
+IDLE and not busy. A command may execute in the first cycle that the slot is
+not busy. Figures for ``LANES`` = 1 are given in parentheses where they
+differ.
 
-==================  ==========================================================================
-Transition          First cycle not busy
-==================  ==========================================================================
-ACTIVE to IDLE      the cycle after the last numerator or estimate write of the final subframe
-                    is in the memory: 22 cycles after its last element beat is taken when
-                    the allocation ends at subcarrier 71, else 7 cycles after it
-ACTIVE to IDLE      the later of 7 cycles after the beat that breaks the subframe is taken,
-after a damaging    22 cycles after the subframe's last data beat inside the allocation is
-break               taken, and 17 cycles after its last DMRS beat inside the allocation
-                    issues (see Element stream)
-DRAINING to IDLE    the cycle after the last LLR beat is on the port, E + 3 + 11 x M + 181
-LOAD                the cycle after the write of beat 414 is in the memory, E + 419 when the
-                    neighbour sends without gaps
-STORE               the second cycle after the last beat is taken
-SWAP                the later of the two, E + 838 without gaps
-==================  ==========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-``ctx_ld_ready`` stays low while no slot is in CONTEXT.
+   * - Transition
+     - First cycle not busy
+   * - ACTIVE to IDLE
+     - The cycle after the last numerator or estimate write of the final
+       subframe is in the memory: 22 (26) cycles after its last element beat
+       is taken when the allocation ends at subcarrier 71, else 7 (9) cycles
+       after it, or 6 (8) when a pending STOP ends the slot.
+   * - ACTIVE to IDLE by a STOP alone
+     - E + 4 when the STOP meets no open subframe, unless a subframe's first
+       beat issues in cycle E (see Commands).
+   * - ACTIVE to IDLE after a damaging break
+     - The later of 7 cycles after the beat that breaks the subframe is
+       taken, 22 (26) cycles after the subframe's last data beat inside the
+       allocation is taken, and 17 (22) cycles after its last DMRS beat inside
+       the allocation issues (see Element stream). A harmless break that ends
+       a pending STOP frees the slot by the same rule, with 6 cycles after the
+       breaking beat in place of 7.
+   * - DRAINING to IDLE
+     - The cycle after the last LLR beat is on the port, E + 3 + 11 x M + 181.
+   * - LOAD
+     - The third cycle after the beat with ``ctx_ld_last`` is taken, for a
+       good and a failed load alike, E + 419 when the neighbour sends without
+       gaps.
+   * - STORE
+     - The second cycle after the last beat is taken.
+   * - SWAP
+     - The later of the two, E + 838 without gaps.
+
+``ctx_ld_ready`` is high only while a LOAD or SWAP still expects beats of its
+image.
 
 Resets
 ------
 
 Each reset pin is asynchronous to the block's clocks. It is sampled by a
-two-flop synchronizer in every domain that it resets, and both its assertion
-and its release take effect on a rising edge of that domain's clock: the
-domain's logic and its port gates enter reset together with the third rising
-edge after the pin falls, and leave it with the third rising edge after the
-pin rises, one edge later in either case when the first sample misses. The clock must run while the pin is low, and the pin
-must stay low for at least three cycles of every clock that it resets
-(``rst_cfg_n``: three ``clk_cfg`` cycles). A reset of one domain alone returns
-that domain to its reset state while the other keeps running. At power-up the
-outputs are undefined until the reset has taken hold.
+two-flop synchronizer in every domain that it resets, and both its assertion and
+its release take effect on rising edges of that domain's clock. The domain's
+logic enters reset with the third rising edge after the pin falls and leaves it
+with the third after the pin rises, one edge later in either case when the first
+sample misses. Its port gates (``elem_ready``, ``ctx_ld_ready``, ``llr_valid``,
+``ctx_st_valid`` and ``cfg_ack``) close with the second rising edge after the
+pin falls, so no beat is taken on the entry edge. The clock must run while the
+pin is low, and the pin must stay low for at least three cycles of every clock
+that it resets (``rst_cfg_n``: three ``clk_cfg`` cycles). A reset of one domain
+alone returns that domain to its reset state while the other keeps running. At
+power-up the outputs are undefined until the reset has taken hold.
 
-A core reset returns every slot to IDLE with its image invalid, returns
-CONFIG, REPS, NOISE and THRESHOLD to zero, clears the counters and error bits, discards beats in flight and ends any drain, load or
-store at once. No port accepts a transfer while the logic behind it is in reset:
-``elem_ready``, ``ctx_ld_ready``, ``llr_valid`` and ``ctx_st_valid`` change only
-on rising edges of ``clk_core``, are low from the edge on which the core enters
-reset until after it is released (a beat taken on that edge is discarded with
-the others in flight), and
-``elem_ready`` and ``ctx_ld_ready`` rise no earlier than the second cycle after
-release. The SRAM contents are not cleared, but are unusable until reloaded.
+A core reset returns every slot to IDLE with its image invalid, returns CONFIG,
+REPS, NOISE and THRESHOLD to zero, clears the counters and error bits, leaves
+every STATUS bit clear, discards beats in flight and ends any drain, load or
+store at once. No port takes or offers a transfer while the logic behind it is
+in reset: ``elem_ready``, ``ctx_ld_ready``, ``llr_valid`` and ``ctx_st_valid``
+change only on rising edges of ``clk_core`` and are low from the second rising
+edge after the pin falls through the release edge. ``elem_ready`` and
+``ctx_ld_ready`` may rise in the first cycle after release, the cycle that the
+release edge begins. The SRAM contents are not cleared, but are unusable until
+reloaded.
 
 The core side of the register handshake is reset by the register port reset,
 not by the core reset. An access is executed and newly acknowledged only while
@@ -331,10 +364,10 @@ the core is out of reset. An access that executed before a core reset keeps its
 acknowledge and does not execute again. A request raised during a core reset
 executes once, within four cycles after the reset is released.
 
-A register port reset lowers ``cfg_ack`` and clears the handshake on both
-sides, each side on an edge of its own clock. An access cut short by it may or may not have executed; the order is
-free, and the requester must start the access again after the reset. A
-request that is still high when ``rst_cfg_n`` rises counts as raised anew: it
-executes once more, even if it had been acknowledged before the reset, and the
-requester must hold its fields from the release of ``rst_cfg_n`` until
-``cfg_ack`` rises.
+A register port reset lowers ``cfg_ack`` and clears the handshake on both sides,
+each side on an edge of its own clock. An access cut short by it may or may not
+have executed; the order is free, and the requester must start the access again
+after the reset. A request that is still high when ``rst_cfg_n`` rises counts as
+raised anew: it executes once more, even if it had been acknowledged before the
+reset, and the requester must hold its fields from the release of ``rst_cfg_n``
+until ``cfg_ack`` rises.

@@ -404,10 +404,13 @@ held read data back the same way.
 Each reset pin is sampled by a two-flop ``rst_sync`` in its own domain, for
 assertion and release alike, and a third ``rst_sync`` brings the clk_cfg reset
 into clk_core for the core side of the handshake. Every other flop has a
-synchronous reset or none, because ASAP7 has no scan flop with an asynchronous
-reset, and the port gates take the same registered reset. A domain, its logic
-and its port gates together, therefore enters and leaves reset on one timed
-clock edge, and no reset reaches running logic or a port between edges. The
+synchronous reset from the synchronizer's output or none, because ASAP7 has no
+scan flop with an asynchronous reset, and the port gates AND that output into
+their ready and valid. A domain's logic therefore enters reset with the third
+rising edge after the pin falls and leaves it with the third after the pin
+rises, while its port gates close with the second, one edge before the logic,
+so that no beat is taken on the entry edge. Every change is on a timed clock
+edge, and no reset reaches running logic or a port between edges. The
 clocks run while a reset pin is low. With ``test_mode`` high the
 synchronizer's flops are preset to 1 and the pin resets pass straight to the
 logic, so the tester drives every reset from the pins.
