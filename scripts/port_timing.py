@@ -339,7 +339,9 @@ def budgets(results, insertion, modes):
         for direction, kind, figure, early in (("in", "input", "setup", "hold"), ("out", "output", "late", "early")):
             if result[figure] is None:
                 continue
-            members = [pin for pin in sdc[kind] if base(pin) in ports[0 if kind == "input" else 1]]
+            # A port held by case analysis has a nominal delay at most, and no budget.
+            members = [pin for pin in sdc[kind]
+                       if base(pin) in ports[0 if kind == "input" else 1] and pin not in sdc["case"]]
             delays = {sdc[kind][pin]["max"] for pin in members if "max" in sdc[kind][pin]}
             minimums = {sdc[kind][pin]["min"][0] for pin in members if "min" in sdc[kind][pin]}
             if len(delays) != 1 or len(minimums) != 1:
