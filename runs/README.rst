@@ -161,3 +161,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - as run 015 (the same layout)
      - 0
      - 18,370.9 (final)
+   * - `017 <017-reset-checks.rst>`_
+     - be7e294
+     - the bench's port checks across a core reset and the placement stage's input-delay check restored, test_mode given an input delay; ``make signoff --record`` from a fresh clone beside the reference lock: SIGNOFF PASS, every own check
+     - +28.0 (flow); +32.23 at sign-off
+     - 0
+     - +10.1 (flow); +7.83 at sign-off
+     - 399 tracks over the adjusted capacity on 357 edges, none over the real one
+     - 0
+     - 18,382.7 (final)
