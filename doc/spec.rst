@@ -449,7 +449,7 @@ gives a core of 516.24 x 101.52 um (376 rows) in a die of 518.40 x 103.68 um
 (53,748 um2, 5.000:1), the outline of runs 006 to 014. The placed design fills
 54.2% of the core (floorplan check, run 007). The clock tree and the hold and
 repair buffers raise that to 56.9% in the final layout (sign-off report of run
-015).
+017).
 
 The SRAMs stand upright in one row, with slots 0 and 1 at the west end
 (mirrored, pins facing east) and slots 2 and 3 at the east end (pins facing
@@ -483,10 +483,10 @@ near the column, where their clients are, and those of slot 2, whose SRAMs are
 the nearest to the column on the east, beside its SRAMs. For the outer SRAMs the
 long wire therefore lies in the hop between the SRAM and its wrapper register.
 At SS in func mode, with 5% OCV, the path from an SRAM to its output register
-has at least 214 ps of slack and the path from an input register to its SRAM at
-least 370 ps, both at slot 0's estimate memory, the one farthest from the column
+has at least 197 ps of slack and the path from an input register to its SRAM at
+least 389 ps, both at slot 0's estimate memory, the one farthest from the column
 (static timing of the final netlist with its extracted parasitics, layout of run
-015). Both are estimates, because the SRAM has a typical timing view only.
+017). Both are estimates, because the SRAM has a typical timing view only.
 
 Pins follow the data flow: the element stream on the south edge, the LLR port
 in the middle of the north edge with the context load and store ports on either
@@ -516,27 +516,26 @@ registers beside them and never hang below a clock gate. The branches behind
 the 76 clock gates are balanced against the free registers by the tree
 builder, which does this only when it builds the whole tree from the pin.
 
-We aim at a spread of at most 50 ps at SS. On the routed layout of run 015
-the sinks' insertion delay at SS lies between 306.5 and 334.2 ps (27.8 ps
-apart), and the means of the branches differ by
-at most 9.1 ps:
+We aim at a spread of at most 50 ps at SS. On the routed layout of run 017
+the sinks' insertion delay at SS lies between 302.7 and 331.1 ps (28.3 ps
+apart), and the means of the branches differ by at most 8.9 ps:
 
 =================================  ======  ==============  ==============
-Branch at SS (run 015)             Sinks   Insertion (ps)  Mean (ps)
+Branch at SS (run 017)             Sinks   Insertion (ps)  Mean (ps)
 =================================  ======  ==============  ==============
-behind a clock gate, west end      7,202   311.0 to 331.1  322.7
-behind a clock gate, centre        10,999  310.7 to 332.6  322.5
-behind a clock gate, east end      4,498   308.2 to 332.1  321.2
-free registers, west end           41      312.8 to 328.1  317.3
-free registers, centre             1,589   314.6 to 334.2  323.5
-free registers, east end           167     315.8 to 333.7  326.4
-SRAM clock pins, west end          4       306.5 to 331.9  318.7
-SRAM clock pins, east end          4       319.1 to 320.5  319.7
+behind a clock gate, west end      7,203   311.6 to 330.9  322.8
+behind a clock gate, centre        10,995  306.1 to 330.1  320.7
+behind a clock gate, east end      4,501   304.2 to 329.4  317.4
+free registers, west end           41      312.2 to 325.2  316.9
+free registers, centre             1,589   304.9 to 331.1  316.3
+free registers, east end           167     310.5 to 329.4  321.9
+SRAM clock pins, west end          4       302.7 to 328.9  317.2
+SRAM clock pins, east end          4       313.2 to 314.8  313.9
 =================================  ======  ==============  ==============
 
 The clock report of ``make clock-report`` counts from the earliest arrival
-under the early derate to the latest under the late one, 266.9 to 334.3 ps
-(67.3 ps), above the aim. Of that, about 32 ps is the 5% early and 5% late
+under the early derate to the latest under the late one, 263.3 to 331.0 ps
+(67.7 ps), above the aim. Of that, about 32 ps is the 5% early and 5% late
 derate on the insertion itself, which clock reconvergence pessimism removal
 takes back on every path whose registers share the tree down to their
 leaves. The derate part grows with the insertion, which is why the tree uses
