@@ -202,8 +202,8 @@ DRC windows
 -----------
 
 The sign-off run took the default draw of 115 windows. Further draws on the
-GDS of this run (``make drc-draw-N``, seeds 2 to 7, up to four at a time at
-three threads, about 21 minutes each) passed, and ``make drc-windows`` counts
+GDS of this run (``make drc-draw-N``, seeds 2 to 14, up to four at a time at
+three threads, 21 to 28 minutes each) passed, and ``make drc-windows`` counts
 the distinct windows that they and the sign-off run checked:
 
 ========================================  ========  ==================  ==============
@@ -212,10 +212,13 @@ Draws                                     Seeds     New windows         Windows 
 the sign-off run's own                    default   115                 115
 further draws                             2 and 3   92, 57              264 (46.2%)
 further draws                             4 to 7    46, 42, 33, 18      403 (70.5%)
+further draws                             8 to 10   20, 16, 6           445 (77.8%)
+further draws                             11 to 14  8, 7, 12, 4         476 (83.2%)
 ========================================  ========  ==================  ==============
 
-Seven passing draws checked 403 of the die's 572 windows (70.5%) of this
-layout. The other 169 have not been checked.
+Fourteen passing draws checked 476 of the die's 572 windows (83.2%) of this
+layout; the last four added 4 to 12 new windows each. The other 96 have not
+been checked.
 
 Left open or unchecked
 ----------------------
