@@ -220,6 +220,14 @@ Fourteen passing draws checked 476 of the die's 572 windows (83.2%) of this
 layout; the last four added 4 to 12 new windows each. The other 96 have not
 been checked.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of 58e5524 with an empty HOME passed in 763 s,
+with the bench's reset-window twin among its steps (3 s). The machine was
+replaced before this run by one with Debian 13, where ``.ci/run`` on 9dd3fb4
+had passed too (689 s).
+
 Left open or unchecked
 ----------------------
 
