@@ -74,6 +74,7 @@
       "+test=sizes",
       "+test=hopping",
       "+test=broken",
+      "+test=cuts",
       "+test=context",
       "+test=resets",
       "+test=workload"

@@ -16,6 +16,9 @@ TAP_POWERS = (0.6, 0.3, 0.1)
 
 DMRS_AMPLITUDE = 32767
 
+# Beats of a subframe up to the end of its second DMRS symbol
+DMRS_CUT_BEATS = 2 * model.SYMBOL_BEATS
+
 
 class Scenario:
     """What the air carries for one UE: channel per hop, DMRS and data bits."""
@@ -358,6 +361,68 @@ def rearm_case(damaged):
     return case
 
 
+def retag(beats, slot):
+    return [((tag & ~(3 << 11)) | (slot << 11), data) for tag, data in beats]
+
+
+def dmrs_cut_case():
+    """A subframe of hop 1 cut 3 data beats after its DMRS symbols, then a whole
+    subframe of hop 0 that accumulates. Hop 1 stays fresh and no group of four
+    positions is taken, so the cut is harmless. The loaded image comes from two such
+    pairs after ARM with fresh, so its hop 1 estimates are those that the cut writes."""
+    case = Case("dmrs_cut", 122, 0, config(6, (0, 0), 0, 3, 3), 5000, 0.6)
+    cut = case.scenario.subframe(0, 1)[:DMRS_CUT_BEATS + 3]
+    whole = case.scenario.subframe(0, 0)
+    earlier = model.Slot(0, case.config, random_image(case.rng, case.scenario))
+    earlier.arm(True)
+    path = model.InputPath({0: earlier})
+    for tag, data in 2 * (cut + whole):
+        path.beat(tag, data)
+    case.start(fresh=False, image=earlier.image())
+    case.send(cut)
+    case.send(whole)
+    check_dmrs_cuts(case, cut, whole)
+    return case
+
+
+def check_dmrs_cuts(case, cut, whole):
+    """The bench compares every cut of its sweep with the one stored image of the case.
+    That holds only if neither the data beats sent before the break nor the way the
+    subframe is cut changes the image, which this confirms on the model."""
+    expected = case.slot.image()
+    status = case.slot.status()
+    broken = 1 << 4
+    for data_beats in range(4):
+        sent = cut[:DMRS_CUT_BEATS + data_beats]
+
+        # by the next subframe of the same slot, and by a malformed beat
+        for malformed in (False, True):
+            slot = model.Slot(0, case.config, case.load)
+            slot.arm(False)
+            path = model.InputPath({0: slot})
+            for tag, data in sent:
+                path.beat(tag, data)
+            if malformed:
+                path.beat(model.element_tag(0, 1, 2, data_beats, reserved=1), 0)
+            for tag, data in whole:
+                path.beat(tag, data)
+            if (slot.image(), slot.status(), path.stream_errors, path.dropped) != (expected, status, int(malformed), 0):
+                raise RuntimeError(f"dmrs_cut: {data_beats} data beats, malformed {malformed}: another image")
+
+        # by a subframe of another ACTIVE slot, which then holds the image and is not broken
+        cut_slot = model.Slot(1, case.config, case.load)
+        next_slot = model.Slot(0, case.config, case.load)
+        cut_slot.arm(False)
+        next_slot.arm(False)
+        path = model.InputPath({0: next_slot, 1: cut_slot})
+        for tag, data in retag(sent, 1) + whole:
+            path.beat(tag, data)
+        if (next_slot.image(), next_slot.status(), cut_slot.image()) != (expected, status & ~broken, case.load):
+            raise RuntimeError(f"dmrs_cut: {data_beats} data beats, another slot: another image")
+        if (cut_slot.state, cut_slot.broken, cut_slot.damaged, path.dropped) != (model.ACTIVE, 1, 0, 0):
+            raise RuntimeError(f"dmrs_cut: {data_beats} data beats, another slot: the cut slot did not go on")
+
+
 def steady_case():
     """A constant channel of I = Q = 8192 on every antenna, 2^27 of |h|^2 each, over
     32 repetitions: a denominator without the numerator shift would saturate."""
@@ -625,6 +690,7 @@ def all_cases():
         harmless_hop_case(),
         rearm_case(damaged),
         steady_case(),
+        dmrs_cut_case(),
         saturate_case(),
         many_case(),
         workload_case("workload0", 111, 0, 1, 3, 0),

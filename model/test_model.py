@@ -304,6 +304,25 @@ class Damage(unittest.TestCase):
         self.assertEqual((case.slot.damaged, case.slot.broken), (0, 1))
         self.assertEqual(case.slot.repetitions_done, 2)
 
+    def test_cuts_after_the_dmrs_symbols(self):
+        case = gen_cases.dmrs_cut_case()
+        slot = case.slot
+        self.assertEqual((slot.damaged, slot.broken, slot.state), (0, 1, model.IDLE))
+        self.assertEqual((slot.repetitions_done, slot.accumulators_fresh, slot.hop_fresh), (3, 0, [0, 1]))
+        self.assertEqual(case.path.dropped, 0)
+
+        # a fourth data beat completes the first numerator word, which holds an accumulation
+        cut = case.beats[:gen_cases.DMRS_CUT_BEATS + 3]
+        whole = case.beats[gen_cases.DMRS_CUT_BEATS + 3:]
+        fourth = case.scenario.subframe(0, 1)[gen_cases.DMRS_CUT_BEATS + 3]
+        again = model.Slot(0, case.config, case.load)
+        again.arm(False)
+        path = model.InputPath({0: again})
+        for tag, data in cut + [fourth] + whole:
+            path.beat(tag, data)
+        self.assertEqual((again.damaged, again.state), (1, model.IDLE))
+        self.assertEqual(path.dropped, model.SUBFRAME_BEATS)
+
     def test_cut_before_the_allocation_is_harmless(self):
         case = gen_cases.Case("early", 11, 0, gen_cases.config(2, (3, 0), 0, 0, 3), 5000, 0.1)
         case.start(fresh=False, history=(0,))

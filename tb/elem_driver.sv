@@ -10,8 +10,10 @@ module elem_driver (
   output logic [15:0]  elem_tag
 );
 
-  // Beats to send, {tag, data}
+  // Beats to send, {tag, data}, each with the cycles that elem_valid stays low in
+  // front of it once the beat before it is taken (-1 for none)
   logic [143:0] queue [$];
+  int pauses [$];
 
   // Percentage of cycles without an offer, and the first cycle in which one may be made
   int gap_percent = 0;
@@ -22,6 +24,9 @@ module elem_driver (
 
   // Cycles in which beats opening a subframe (symbol 0, subcarrier 0) were taken
   longint open_cycles [$];
+
+  // Cycles in which beats pushed with a pause were taken
+  longint paused_cycles [$];
 
   initial begin
     elem_valid = 1'b0;
@@ -43,13 +48,18 @@ module elem_driver (
       if (opens(queue[0][143:128])) begin
         open_cycles.push_back(cycle + 1);
       end
+      if (pauses[0] >= 0) begin
+        paused_cycles.push_back(cycle + 1);
+      end
       void'(queue.pop_front());
+      void'(pauses.pop_front());
       offered = 1'b0;
     end
 
     // An offer stands until it is taken
     if (!offered) begin
-      if (queue.size() > 0 && cycle + 2 >= hold_until && (gap_percent == 0 || $urandom_range(99) >= gap_percent)) begin
+      if (queue.size() > 0 && cycle + 2 >= hold_until && cycle + 2 > last_taken_cycle + pauses[0]
+          && (gap_percent == 0 || $urandom_range(99) >= gap_percent)) begin
         elem_valid <= 1'b1;
         elem_tag <= queue[0][143:128];
         elem_data <= queue[0][127:0];
@@ -61,11 +71,20 @@ module elem_driver (
 
   function automatic void push(input logic [15:0] tag, input logic [127:0] data);
     queue.push_back({tag, data});
+    pauses.push_back(-1);
+  endfunction
+
+  // A beat offered once elem_valid has been low for `pause` cycles after the
+  // beat before it was taken
+  function automatic void push_after(input logic [15:0] tag, input logic [127:0] data, input int pause);
+    queue.push_back({tag, data});
+    pauses.push_back(pause);
   endfunction
 
   // The standing offer is withdrawn at the next edge
   function automatic void flush();
     queue.delete();
+    pauses.delete();
   endfunction
 
   function automatic int pending();

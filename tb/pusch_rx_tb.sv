@@ -1080,6 +1080,246 @@ module pusch_rx_tb;
     expect_reg(A_STREAM_ERRORS, 1, 32'hffff, "stop");
   endtask
 
+  // Cuts just after the DMRS symbols. A subframe of hop 1 is cut after symbol 1,
+  // subcarrier 71, with 0 to 3 beats of symbol 2 sent, by the first beat of a whole
+  // subframe of hop 0 of the same slot or of another ACTIVE slot, or by a malformed
+  // beat with that first beat right behind it. elem_valid stays low for 0 to 14
+  // cycles in front of the breaking beat. Every slot is loaded from case dmrs_cut,
+  // whose hop 1 is fresh, so each cut is harmless, and its whole subframe
+  // accumulates onto two repetitions and must leave the case's stored image.
+  localparam int CUT_SAME = 0;
+  localparam int CUT_OTHER = 1;
+  localparam int CUT_MALFORMED = 2;
+  localparam int CUT_GAPS = 15;
+  localparam int DMRS_BEATS = 144;
+  localparam int CUT_DATA_BEATS = 3;
+  // Slot 3 has its subframes cut by others, and slots 0 to 2 take the whole subframes in turn
+  localparam int CUT_SLOT = 3;
+  localparam int CUT_POOL = 3;
+
+  typedef struct {
+    int kind;
+    int data_beats;
+    int gap;
+    int slot;
+    longint end_beat;
+  } cut_t;
+
+  // Each cut is named as its breaking beat is taken, which places an assertion of the design
+  string cut_names [$];
+  int cuts_named = 0;
+
+  always @(posedge clk_core) begin
+    while (cuts_named < cut_names.size() && cuts_named < u_elem.paused_cycles.size()) begin
+      $display("cuts: %s, breaking beat taken in cycle %0d", cut_names[cuts_named], u_elem.paused_cycles[cuts_named]);
+      cuts_named++;
+    end
+  end
+
+  function automatic string cut_way(input int kind);
+    case (kind)
+      CUT_SAME: return "by the same slot";
+      CUT_OTHER: return "by another slot";
+      default: return "by a malformed beat";
+    endcase
+  endfunction
+
+  function automatic string cut_name(input cut_t cut);
+    return $sformatf("cut %s, %0d data beats, gap %0d", cut_way(cut.kind), cut.data_beats, cut.gap);
+  endfunction
+
+  task automatic push_cut(input cut_t cut);
+    logic [143:0] word;
+    logic [15:0] tag;
+    int cut_slot;
+    int first;
+
+    cut_slot = cut.kind == CUT_OTHER ? CUT_SLOT : cut.slot;
+    for (int i = 0; i < DMRS_BEATS + cut.data_beats; i++) begin
+      word = case_beat(cut_slot, i);
+      u_elem.push(word[143:128], word[127:0]);
+    end
+
+    // a reserved bit on the beat that was due next
+    if (cut.kind == CUT_MALFORMED) begin
+      word = case_beat(cut_slot, DMRS_BEATS - 1);
+      tag = word[143:128];
+      tag[14] = 1'b1;
+      tag[10:0] = {4'd2, 7'(cut.data_beats)};
+      u_elem.push_after(tag, random_word(), cut.gap);
+    end
+
+    first = case_start(cut.slot, 1);
+    for (int i = first; i < case_start(cut.slot, 2); i++) begin
+      word = case_beat(cut.slot, i);
+      if (i == first && cut.kind != CUT_MALFORMED) begin
+        u_elem.push_after(word[143:128], word[127:0], cut.gap);
+      end else begin
+        u_elem.push(word[143:128], word[127:0]);
+      end
+    end
+    cut_names.push_back(cut_name(cut));
+  endtask
+
+  cut_t wrong_cuts [$];
+
+  // Once the whole subframe of a cut is in, check its slot and store its image.
+  // With `again` set the slot is loaded and armed for a later cut.
+  task automatic finish_cut(input cut_t cut, input bit again);
+    image_t image;
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] value;
+    longint exec;
+    longint start;
+    string name;
+    int wrong;
+    int first_wrong;
+
+    name = {"cuts: ", cut_name(cut)};
+    start = cycle;
+    while (u_elem.taken < cut.end_beat) begin
+      step(1);
+      if (cycle - start > 3 * SUBFRAME_BEATS) begin
+        fatal($sformatf("%s: %0d element beats not taken", name, cut.end_beat - u_elem.taken));
+      end
+    end
+    wait_idle(cut.slot, 200, name);
+
+    // The slot that took the whole subframe is broken only when the cut was its own
+    expected = case_param(cut.slot, P_STATUS);
+    expected[4] = cut.kind != CUT_OTHER;
+    slot_status(cut.slot, status);
+    if ((status & 32'h0fff_03ff) !== expected) begin
+      fail($sformatf("%s: STATUS %h, %h expected", name, status, expected));
+    end
+
+    // ERRORS.stream is checked at the end, since a later cut may set it at any time
+    reg_read(A_ERRORS, value);
+    if ((value & (E_REFUSED | E_LOAD | E_DAMAGED)) != 0) begin
+      fail($sformatf("%s: ERRORS reads %h, no refusal, load error or damage expected", name, value));
+    end
+
+    // One line for each wrong image, so that every failing cut is named
+    case_result(cut.slot, image);
+    u_store.clear();
+    u_store.ready_percent = 100;
+    command(OP_STORE, cut.slot, 1'b0, exec);
+    wait_store_beats(IMAGE_BEATS, IMAGE_BEATS + 400, name);
+    wait_idle(cut.slot, 200, name);
+    wrong = 0;
+    first_wrong = 0;
+    for (int i = 0; i < IMAGE_BEATS; i++) begin
+      if (u_store.taken[i] !== {i == IMAGE_BEATS - 1, image[i]}) begin
+        wrong++;
+        if (wrong == 1) begin
+          first_wrong = i;
+        end
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%s: %0d store beats differ from the case's image, the first %0d (%h, %h expected)", name, wrong,
+                     first_wrong, u_store.taken[first_wrong][127:0], image[first_wrong]));
+      wrong_cuts.push_back(cut);
+    end
+    if (again) begin
+      case_picture(cut.slot, image);
+      load_image(cut.slot, image, 0, name);
+      command(OP_ARM, cut.slot, 1'b0, exec);
+    end
+  endtask
+
+  // Every pair of data beats and gap is cut in all three ways, so the run is about
+  // three times as long as commands.
+  task automatic test_cuts();
+    cut_t cuts [$];
+    cut_t cut;
+    image_t image;
+    logic [31:0] status;
+    logic [31:0] expected;
+    longint exec;
+    int malformed;
+
+    if (watchdog_cycles < 700000) begin
+      watchdog_cycles = 700000;
+    end
+    malformed = 0;
+    for (int data_beats = 0; data_beats <= CUT_DATA_BEATS; data_beats++) begin
+      for (int gap = 0; gap < CUT_GAPS; gap++) begin
+        for (int kind = CUT_SAME; kind <= CUT_MALFORMED; kind++) begin
+          cut.kind = kind;
+          cut.data_beats = data_beats;
+          cut.gap = gap;
+          cut.slot = cuts.size() % CUT_POOL;
+          cut.end_beat = 0;
+          cuts.push_back(cut);
+          malformed += kind == CUT_MALFORMED;
+        end
+      end
+    end
+
+    // Every slot loads the case's image and is armed without fresh
+    for (int slot = 0; slot < 4; slot++) begin
+      read_case(slot, "dmrs_cut");
+      configure(slot, case_param(slot, P_CONFIG), case_param(slot, P_REPS),
+                case_param(slot, P_NOISE), case_param(slot, P_THRESHOLD));
+      case_picture(slot, image);
+      load_image(slot, image, 0, "cuts");
+      command(OP_ARM, slot, 1'b0, exec);
+    end
+    if (case_subframes(0) != 2 || case_start(0, 1) != DMRS_BEATS + CUT_DATA_BEATS
+        || case_param(0, P_BEATS) != DMRS_BEATS + CUT_DATA_BEATS + SUBFRAME_BEATS) begin
+      fatal("cuts: dmrs_cut is not a subframe cut after its third data beat and a whole subframe");
+    end
+
+    // The next cut is queued while the slot of the one before it is checked, stored
+    // and loaded again, so the stream never runs dry and each slot is reused three
+    // cuts later.
+    u_elem.gap_percent = 0;
+    for (int n = 0; n < cuts.size(); n++) begin
+      push_cut(cuts[n]);
+      cuts[n].end_beat = u_elem.taken + u_elem.pending();
+      if (n > 0) begin
+        finish_cut(cuts[n - 1], n - 1 + CUT_POOL < cuts.size());
+      end
+    end
+    finish_cut(cuts[$], 1'b0);
+    $display("cuts: %0d cuts checked, %0d images wrong", cuts.size(), wrong_cuts.size());
+
+    // The gaps of the wrong images by way of cut and data beats, since the
+    // error lines stop at 40
+    for (int kind = CUT_SAME; kind <= CUT_MALFORMED; kind++) begin
+      for (int data_beats = 0; data_beats <= CUT_DATA_BEATS; data_beats++) begin
+        string gaps;
+
+        gaps = "";
+        foreach (wrong_cuts[i]) begin
+          if (wrong_cuts[i].kind == kind && wrong_cuts[i].data_beats == data_beats) begin
+            gaps = {gaps, $sformatf(" %0d", wrong_cuts[i].gap)};
+          end
+        end
+        if (gaps != "") begin
+          $display("cuts: images wrong after cuts %s with %0d data beats, at gaps%s", cut_way(kind), data_beats, gaps);
+        end
+      end
+    end
+
+    // The slot cut by others goes on ACTIVE, valid and broken, with the progress and image it loaded
+    case_picture(CUT_SLOT, image);
+    expected = 32'(ACTIVE) | 32'h18 | (32'(image[0][14:12]) << 5) | (32'(image[0][11:0]) << 16);
+    slot_status(CUT_SLOT, status);
+    if ((status & 32'h0fff_03ff) !== expected) begin
+      fail($sformatf("cuts: slot %0d, cut by others, STATUS %h, %h expected", CUT_SLOT, status, expected));
+    end
+    command(OP_STOP, CUT_SLOT, 1'b0, exec);
+    wait_idle(CUT_SLOT, 200, "cuts");
+    store_image(CUT_SLOT, stored_form(image), 100, "cuts: slot cut by others");
+
+    expect_reg(A_STREAM_ERRORS, malformed, 32'hffff, "cuts");
+    expect_reg(A_DROPPED, 0, 32'hffff, "cuts");
+    expect_errors(malformed > 0 ? E_STREAM : 0, "cuts");
+  endtask
+
   // A core reset asserted 0.1 ns before edge `from` and released 0.1 ns before
   // edge `to`, both off the edges. The core enters reset on edge from + 1 or
   // from + 2 and is out of reset from cycle to + 2. The neighbour may withdraw its
@@ -2241,7 +2481,7 @@ module pusch_rx_tb;
   initial begin
     wait (started);
     case (test)
-      "commands", "sizes", "hopping", "broken", "context", "resets", "workload": ;
+      "commands", "sizes", "hopping", "broken", "cuts", "context", "resets", "workload": ;
       default: fatal($sformatf("no test %s", test));
     endcase
   end
@@ -2274,6 +2514,14 @@ module pusch_rx_tb;
     wait (started);
     if (test == "broken") begin
       test_broken();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "cuts") begin
+      test_cuts();
       finished = 1;
     end
   end
