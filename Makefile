@@ -411,6 +411,43 @@ $(addsuffix -fails,$(addprefix mutant-proof-,$(MUTANT_PROOFS))): mutant-proof-%-
 	    echo "mutant_proof $* $$task: fails as it must"; \
 	done
 
+# Proof that elem_align and chan_est together never put two requests on the
+# estimate memory in one cycle, from a core reset under any input, at each LANES.
+# The -fails twin runs it on the grid that tests/cases/grid_restart.sed restores,
+# in which a subframe opens at any data phase and restarts the frame there, and
+# must end in a counterexample at LANES = 2. Finding it takes PDR about five
+# minutes, since the subframe must first pass its 144 DMRS beats.
+BUS_PROOF_DIR     := $(PROOFS_DIR)/estimate_bus
+BUS_PROOF_TASKS   := lanes2 lanes1
+BUS_PROOF_SECONDS := 900
+.PHONY: bus-proof bus-proof-fails
+
+define bus_proof_task
+	timeout $(BUS_PROOF_SECONDS) sby -f -d $(BUS_PROOF_DIR)/$(1) tests/proofs/estimate_bus/estimate_bus.sby $(1) \
+	    > $(BUS_PROOF_DIR)/$(1).log 2>&1
+endef
+
+bus-proof:
+	mkdir -p $(BUS_PROOF_DIR)
+	@for task in $(BUS_PROOF_TASKS); do \
+	    $(call bus_proof_task,$$task); \
+	    grep "summary: .*returned" $(BUS_PROOF_DIR)/$$task.log | sed 's/.*summary: /  /'; \
+	    grep -q "DONE (PASS, rc=0)" $(BUS_PROOF_DIR)/$$task.log || \
+	        { echo "bus_proof $$task: FAIL: $$(grep -o 'DONE (.*' $(BUS_PROOF_DIR)/$$task.log || echo 'no verdict after $(BUS_PROOF_SECONDS) s')"; exit 1; }; \
+	    echo "bus_proof $$task: PASS"; \
+	done
+
+bus-proof-fails:
+	rm -rf $(BUS_PROOF_DIR)/neg && mkdir -p $(BUS_PROOF_DIR)/neg
+	sed -f tests/cases/grid_restart.sed rtl/elem_align.sv > $(BUS_PROOF_DIR)/neg/elem_align.sv
+	@! cmp -s rtl/elem_align.sv $(BUS_PROOF_DIR)/neg/elem_align.sv || \
+	    { echo "bus_proof: FAIL: grid_restart.sed leaves elem_align.sv unchanged"; exit 1; }
+	@if $(call bus_proof_task,lanes2_neg); then echo "bus_proof lanes2_neg: FAIL: proved"; exit 1; fi
+	@grep -E "summary:   failed assertion .*chan_est.sv" $(BUS_PROOF_DIR)/lanes2_neg.log | sed 's/.*summary: /  /'
+	@grep -qE "summary: counterexample trace:" $(BUS_PROOF_DIR)/lanes2_neg.log || \
+	    { echo "bus_proof lanes2_neg: FAIL: no counterexample"; exit 1; }
+	@echo "bus_proof lanes2_neg: fails as it must"
+
 # Reference model: its own tests, and the test cases and IDFT table it writes
 .PHONY: cases model-test
 cases:
@@ -462,7 +499,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL) $(VIEWS_STA
 # fails it.
 FLOW_STAGES := synth floorplan power scan place cts shift route detail eco final
 SIGNOFF_CHECKS := views signoff-run project-checks check-floorplan check-floorplan-fails \
-    sram-access equivalence-final bench-reset-window-fails
+    sram-access equivalence-final bench-reset-window-fails bus-proof bus-proof-fails
 signoff:
 	rm -rf $(addprefix $(FLOW_DIR)/,$(FLOW_STAGES)) $(VIEWS_DIR)
 	$(MAKE) --no-print-directory gds

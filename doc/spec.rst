@@ -263,6 +263,15 @@ Beats outside the allocation take the same time as those inside. A 6-PRB
 subframe takes 2 x 72 x 9 / 4 + 12 x 72 x 2 = 2,052 cycles, as the testbench's
 workload measures (run 008).
 
+The estimate of a DMRS beat is written back 10 cycles after its read, so the
+writes of a frame's beats fall in the four cycles of the next frame that carry
+no read. The frame therefore runs on through the data symbols, and a subframe
+opens only at its cycle 0. A frame started anywhere else could put its reads on
+the last writes of the subframe before. The write would take the memory port
+and the read would be lost. At L = 1 the frame is 16 cycles and the write comes
+13 cycles after the read, which again keeps every write off the reads of its own
+frame and the next.
+
 The filter of a DMRS symbol 1 position reads the word written for the same
 position in DMRS symbol 0 at least 72 beats earlier, and the combiner reads an
 estimate at least 72 beats after its last write, so there is no hazard inside a

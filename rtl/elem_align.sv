@@ -206,6 +206,7 @@ module elem_align #(
   // issue grid
   logic                 mode_dmrs;
   logic [3:0]           phase;
+  logic [LANE_BITS-1:0] data_phase;
   logic [LANE_BITS-1:0] lane_q;
   logic [LANE_BITS-1:0] lane_next;
   logic [LANE_GROUPS-1:0][LANE_BITS-1:0] lane_copy;
@@ -220,7 +221,7 @@ module elem_align #(
         slot_ready = (phase == 4'd0) && (head_subcarrier[1:0] == 2'd0);
       end
     end else begin
-      slot_ready = !mode_dmrs && (phase == 4'd0);
+      slot_ready = !mode_dmrs && (data_phase == '0);
     end
   end
 
@@ -320,31 +321,36 @@ module elem_align #(
     window_high <= (8'(start_q) + 8'(nprb_q)) * 8'd12;
   end
 
-  // Grid: data beats start at phase 0 of a free-running 4 / LANES cycle count,
-  // DMRS beats at their own place in a free-running frame. The frame gives way to
-  // data symbols only at its end, after the writes of its beats are scheduled.
+  // Grid: DMRS beats at their own place in a frame that runs free, across data
+  // symbols too, and data beats at phase 0 of a 4 / LANES cycle count that starts
+  // when the subframe's last DMRS frame ends. A subframe opens only at frame cycle
+  // 0, because the writes of the last frame's beats are still on their way in the
+  // next frame, in the cycles that the frame leaves free.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode_dmrs <= 1'b1;
       phase <= 4'd0;
+      data_phase <= '0;
       lane_q <= '0;
       lane_copy <= '0;
       hold_q <= 1'b0;
     end else begin
-      if (mode_dmrs) begin
-        if (phase == 4'(FRAME_CYCLES - 1)) begin
-          phase <= 4'd0;
-          mode_dmrs <= !(sf_taken_next && (expect_symbol_next[3:1] != 3'd0));
-        end else begin
-          phase <= phase + 4'd1;
-        end
-      end else if (act_open) begin
-        mode_dmrs <= 1'b1;
-        phase <= 4'd1;
-      end else if (phase == 4'(BEAT_CYCLES - 1)) begin
+      if (phase == 4'(FRAME_CYCLES - 1)) begin
         phase <= 4'd0;
       end else begin
         phase <= phase + 4'd1;
+      end
+
+      if (mode_dmrs) begin
+        data_phase <= '0;
+        if (phase == 4'(FRAME_CYCLES - 1)) begin
+          mode_dmrs <= !(sf_taken_next && (expect_symbol_next[3:1] != 3'd0));
+        end
+      end else begin
+        data_phase <= data_phase + LANE_BITS'(1);
+        if (act_open) begin
+          mode_dmrs <= 1'b1;
+        end
       end
 
       lane_q <= lane_next;
