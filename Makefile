@@ -164,7 +164,7 @@ early: $(PLACE)
 PLACED_CHECKS := equivalence early check-floorplan check-floorplan-fails
 ci:
 	@failed=""; \
-	for step in signoff-quick bench-reset-window-fails place $(PLACED_CHECKS); do \
+	for step in signoff-quick bench-reset-window-fails bench-grid-restart-fails place $(PLACED_CHECKS); do \
 	    case "$$failed" in *place*) failed="$$failed $$step"; continue;; esac; \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -331,6 +331,30 @@ bench-reset-window-fails:
 	    grep -m1 "protocol: $$expect" $$dir/run.log || { echo "bench_reset_window: FAIL: $$name failed without: $$expect"; grep BENCH $$dir/run.log | head -5; exit 1; }; \
 	    echo "bench_reset_window: $$name fails as it must"; \
 	done
+
+# The bench's cuts run must fail on the grid that tests/cases/grid_restart.sed
+# makes from rtl/, in which a subframe that follows data symbols opens at any data
+# phase and restarts the frame: the run must end in BENCH FAIL with wrong images
+# after cuts of each of its three ways.
+GRID_RESTART_DIR := $(CHECKS_DIR)/grid_restart
+.PHONY: bench-grid-restart-fails
+bench-grid-restart-fails:
+	@test -n "$(BENCH_FILES)" || { echo "bench_grid_restart: FAIL: no bench files in design.json"; exit 1; }
+	rm -rf $(GRID_RESTART_DIR) && mkdir -p $(GRID_RESTART_DIR)/rtl && cp rtl/*.sv $(GRID_RESTART_DIR)/rtl/
+	sed -i -f tests/cases/grid_restart.sed $(GRID_RESTART_DIR)/rtl/elem_align.sv
+	@! cmp -s rtl/elem_align.sv $(GRID_RESTART_DIR)/rtl/elem_align.sv || \
+	    { echo "bench_grid_restart: FAIL: grid_restart.sed changes nothing"; exit 1; }
+	@printf '%s\n' $(patsubst rtl/%,$(GRID_RESTART_DIR)/rtl/%,$(RTL_FILES)) tests/models/ICGx2_ASAP7_75t_L.sv \
+	    $(BENCH_FILES) > $(GRID_RESTART_DIR)/files.f
+	-timeout 300 $(call simulate,$(GRID_RESTART_DIR)/files.f,pusch_rx_tb,1) +test=cuts > $(GRID_RESTART_DIR)/run.log 2>&1
+	@grep -q "^BENCH FAIL" $(GRID_RESTART_DIR)/run.log || \
+	    { echo "bench_grid_restart: FAIL: the cuts run did not fail"; tail -5 $(GRID_RESTART_DIR)/run.log; exit 1; }
+	@for way in "the same slot" "another slot" "a malformed beat"; do \
+	    grep -m1 "images wrong after cuts by $$way" $(GRID_RESTART_DIR)/run.log || \
+	        { echo "bench_grid_restart: FAIL: no wrong image after cuts by $$way"; exit 1; }; \
+	done
+	@grep "cuts checked" $(GRID_RESTART_DIR)/run.log
+	@echo "bench_grid_restart: the cuts run fails as it must"
 
 # Proofs that mutants which survive the bench change no output. Each folder
 # tests/proofs/mutantN holds a harness or miter, the sby file and a patch that
@@ -499,7 +523,8 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL) $(VIEWS_STA
 # fails it.
 FLOW_STAGES := synth floorplan power scan place cts shift route detail eco final
 SIGNOFF_CHECKS := views signoff-run project-checks check-floorplan check-floorplan-fails \
-    sram-access equivalence-final bench-reset-window-fails bus-proof bus-proof-fails
+    sram-access equivalence-final bench-reset-window-fails bench-grid-restart-fails bus-proof \
+    bus-proof-fails
 signoff:
 	rm -rf $(addprefix $(FLOW_DIR)/,$(FLOW_STAGES)) $(VIEWS_DIR)
 	$(MAKE) --no-print-directory gds
