@@ -157,14 +157,15 @@ early: $(PLACE)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(FLOW_DIR)/place/$(DESIGN).def \
 	    --out build/so-early
 
-# Landing checks: sign-off's quick groups, the flow through global placement, its
-# netlist against the RTL, the early sign-off and the floorplan check. Every check
+# Landing checks: sign-off's quick groups, the bench's and the proof's checks on
+# the RTL, the flow through global placement, its netlist against the RTL, the
+# early sign-off and the floorplan check. Every check
 # runs whatever the others gave, those on the placed design once it exists, and
 # each one's time is printed.
 PLACED_CHECKS := equivalence early check-floorplan check-floorplan-fails
 ci:
 	@failed=""; \
-	for step in signoff-quick bench-reset-window-fails bench-grid-restart-fails place $(PLACED_CHECKS); do \
+	for step in signoff-quick bench-reset-window-fails bench-grid-restart-fails bus-proof place $(PLACED_CHECKS); do \
 	    case "$$failed" in *place*) failed="$$failed $$step"; continue;; esac; \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
