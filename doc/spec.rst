@@ -43,8 +43,9 @@ element rate of 4 / L could not be met.
 Cells by unit
 ~~~~~~~~~~~~~
 
-The table below counts the synthesized netlist at ``LANES`` = 2 by unit. Runs
-007 to 014 synthesize the same 93,119 cells. In the flat netlist only the
+The table below counts the synthesized netlist at ``LANES`` = 2 by unit, that
+of run 018 with 93,080 cells (runs 007 to 017 synthesized the same 93,119
+cells). In the flat netlist only the
 registers, clock gates and SRAMs keep the names of their units, so every other
 cell is given the unit that most of the input pins it drives belong to, working
 back from the registers. A tie goes to the unit that drives most of the cell's
@@ -53,8 +54,8 @@ registers named as copies, ``name_copy[i]`` in the RTL and ``name_copyN`` from
 synthesis. Copies that the RTL names otherwise, such as the 15 bits of
 ``drain_start``, count as plain registers. The wrappers hold the eight SRAMs,
 the 76 clock gates, the ten synchronizer flops and five cells that the rule
-gives them. Areas are the kit's LEF sizes, which give 25,794.7 um2 in all.
-Synthesis reports 25,566.4 um2 because the SRAM's Liberty area is 1,375.9 um2
+gives them. Areas are the kit's LEF sizes, which give 25,778.2 um2 in all.
+Synthesis reports 25,549.9 um2 because the SRAM's Liberty area is 1,375.9 um2
 against 1,404.5 um2 in its LEF.
 
 .. include:: unit_area.rst
@@ -261,7 +262,7 @@ read per four positions. That is 9 accesses of the estimate memory for 4
 positions, so the input path takes four beats in nine cycles on DMRS symbols.
 Beats outside the allocation take the same time as those inside. A 6-PRB
 subframe takes 2 x 72 x 9 / 4 + 12 x 72 x 2 = 2,052 cycles, as the testbench's
-workload measures (run 008).
+workload measures (run 018).
 
 The estimate of a DMRS beat is written back 10 cycles after its read, so the
 writes of a frame's beats fall in the four cycles of the next frame that carry
@@ -457,8 +458,8 @@ cells) it finds 14,558.9 um2 of cells, 1,791.6 um2 more after the scan swap,
 gives a core of 516.24 x 101.52 um (376 rows) in a die of 518.40 x 103.68 um
 (53,748 um2, 5.000:1), the outline of runs 006 to 014. The placed design fills
 54.2% of the core (floorplan check, run 007). The clock tree and the hold and
-repair buffers raise that to 56.9% in the final layout (sign-off report of run
-017).
+repair buffers raise that to 56.5% in the final layout (sign-off report of run
+018).
 
 The SRAMs stand upright in one row, with slots 0 and 1 at the west end
 (mirrored, pins facing east) and slots 2 and 3 at the east end (pins facing
@@ -492,10 +493,10 @@ near the column, where their clients are, and those of slot 2, whose SRAMs are
 the nearest to the column on the east, beside its SRAMs. For the outer SRAMs the
 long wire therefore lies in the hop between the SRAM and its wrapper register.
 At SS in func mode, with 5% OCV, the path from an SRAM to its output register
-has at least 197 ps of slack and the path from an input register to its SRAM at
-least 389 ps, both at slot 0's estimate memory, the one farthest from the column
+has at least 240 ps of slack and the path from an input register to its SRAM at
+least 337 ps, both at slot 0's estimate memory, the one farthest from the column
 (static timing of the final netlist with its extracted parasitics, layout of run
-017). Both are estimates, because the SRAM has a typical timing view only.
+018). Both are estimates, because the SRAM has a typical timing view only.
 
 Pins follow the data flow: the element stream on the south edge, the LLR port
 in the middle of the north edge with the context load and store ports on either
@@ -514,7 +515,7 @@ stripes.
 Clocking
 --------
 
-``clk_core`` enters on the west edge and reaches its 24,504 sinks through one
+``clk_core`` enters on the west edge and reaches its 24,477 sinks through one
 buffered tree of SLVT BUFx12f and BUFx16f cells, built from the west pin for
 30 ps of skew with its wires estimated on M5. The tree's top levels run from
 the pin along the core's centre line to the middle of the die, and branch
@@ -525,26 +526,26 @@ registers beside them and never hang below a clock gate. The branches behind
 the 76 clock gates are balanced against the free registers by the tree
 builder, which does this only when it builds the whole tree from the pin.
 
-We aim at a spread of at most 50 ps at SS. On the routed layout of run 017
-the sinks' insertion delay at SS lies between 302.7 and 331.1 ps (28.3 ps
-apart), and the means of the branches differ by at most 8.9 ps:
+We aim at a spread of at most 50 ps at SS. On the routed layout of run 018
+the sinks' insertion delay at SS lies between 303.2 and 331.8 ps (28.6 ps
+apart), and the means of the branches differ by at most 10.9 ps:
 
 =================================  ======  ==============  ==============
-Branch at SS (run 017)             Sinks   Insertion (ps)  Mean (ps)
+Branch at SS (run 018)             Sinks   Insertion (ps)  Mean (ps)
 =================================  ======  ==============  ==============
-behind a clock gate, west end      7,203   311.6 to 330.9  322.8
-behind a clock gate, centre        10,995  306.1 to 330.1  320.7
-behind a clock gate, east end      4,501   304.2 to 329.4  317.4
-free registers, west end           41      312.2 to 325.2  316.9
-free registers, centre             1,589   304.9 to 331.1  316.3
-free registers, east end           167     310.5 to 329.4  321.9
-SRAM clock pins, west end          4       302.7 to 328.9  317.2
-SRAM clock pins, east end          4       313.2 to 314.8  313.9
+behind a clock gate, west end      7,175   303.2 to 330.4  316.9
+behind a clock gate, centre        10,978  307.3 to 331.8  316.2
+behind a clock gate, east end      4,518   304.5 to 329.2  319.2
+free registers, west end           28      312.0 to 319.9  317.0
+free registers, centre             1,604   308.0 to 320.9  314.9
+free registers, east end           166     311.7 to 319.8  314.2
+SRAM clock pins, west end          4       312.2 to 317.4  314.7
+SRAM clock pins, east end          4       306.0 to 312.8  308.3
 =================================  ======  ==============  ==============
 
 The clock report of ``make clock-report`` counts from the earliest arrival
-under the early derate to the latest under the late one, 263.3 to 331.0 ps
-(67.7 ps), above the aim. Of that, about 32 ps is the 5% early and 5% late
+under the early derate to the latest under the late one, 261.4 to 331.8 ps
+(70.4 ps), above the aim. Of that, about 32 ps is the 5% early and 5% late
 derate on the insertion itself, which clock reconvergence pessimism removal
 takes back on every path whose registers share the tree down to their
 leaves. The derate part grows with the insertion, which is why the tree uses

@@ -170,3 +170,12 @@ says sign-off. Areas are the standard cells without the SRAMs.
      - 399 tracks over the adjusted capacity on 357 edges, none over the real one
      - 0
      - 18,382.7 (final)
+   * - `018 <018-dmrs-frame.rst>`_
+     - 0a91b67
+     - the DMRS frame runs free through the data symbols (RTL change at 08c28e5), bench run ``cuts`` and the estimate memory proof; ``make signoff --record`` from a fresh clone beside the reference lock: SIGNOFF PASS, every own check
+     - +23.0 (flow); +35.48 at sign-off
+     - 0
+     - +10.1 (flow); +6.87 at sign-off
+     - 696 tracks over the adjusted capacity on 645 edges, none over the real one
+     - 0
+     - 18,142.0 (final)
