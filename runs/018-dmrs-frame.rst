@@ -194,7 +194,7 @@ DRC windows
 
 The sign-off run's own DRC draw passed, and so did further draws of the
 command on the built layout (``make drc-draw-N``, three threads each, about
-20 minutes), seeds 2 to 5. ``make drc-windows`` counts what they checked
+20 minutes), seeds 2 to 13. ``make drc-windows`` counts what they checked
 together::
 
     build/signoff/pusch_rx: drc pass, 115 windows, 115 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
@@ -202,11 +202,19 @@ together::
     build/so-drc3: drc pass, 115 windows, 60 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
     build/so-drc4: drc pass, 115 windows, 43 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
     build/so-drc5: drc pass, 115 windows, 45 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
-    drc_windows: 5 passing draws checked 356 distinct windows of the die's 572 (62.2%)
+    build/so-drc6: drc pass, 115 windows, 32 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
+    build/so-drc7: drc pass, 115 windows, 17 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
+    build/so-drc8: drc pass, 115 windows, 19 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
+    build/so-drc9: drc pass, 115 windows, 11 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
+    build/so-drc10: drc pass, 115 windows, 7 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
+    build/so-drc11: drc pass, 115 windows, 8 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
+    build/so-drc12: drc pass, 115 windows, 10 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
+    build/so-drc13: drc pass, 115 windows, 8 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
+    drc_windows: 13 passing draws checked 468 distinct windows of the die's 572 (81.8%)
 
 Not done
 --------
 
-No release was cut from this layout. 216 of the 572 windows have not been
+No release was cut from this layout. 104 of the 572 windows have not been
 checked on this layout. The ``LANES`` = 1 busy figures were not measured
 again, and the bench still runs at ``LANES`` = 2 only.
