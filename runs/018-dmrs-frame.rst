@@ -212,6 +212,13 @@ together::
     build/so-drc13: drc pass, 115 windows, 8 not in the folders before, DEF md5 8d96a872401451ed1e28cab401a95efc
     drc_windows: 13 passing draws checked 468 distinct windows of the die's 572 (81.8%)
 
+Landing checks
+--------------
+
+``.ci/run`` on a fresh clone of 638e1ff with an empty HOME passed in 782 s
+(the sign-off command's quick groups 464 s, ``bench-grid-restart-fails`` 3 s,
+``bus-proof`` 19 s).
+
 Not done
 --------
 
