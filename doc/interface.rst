@@ -99,16 +99,19 @@ With ``LANES`` = 2 the block takes one beat every two cycles during data
 symbols and four beats every nine cycles during DMRS symbols, so a subframe
 takes 2 x 72 x 9 / 4 + 12 x 72 x 2 = 2,052 cycles when ``elem_valid`` is held
 high, as the testbench's workload measures in run 018 (4,032 cycles at
-``LANES`` = 1, run 001). Beats are issued on a fixed grid: data beats on a
-free-running grid of 4 / L cycles, DMRS beats in a free-running frame of 9
-cycles (16 at L = 1) in which the beat of subcarrier c goes at frame cycle
-(4 / L) x (c mod 4). The frame keeps running through the data symbols, so the
-first beat of a subframe goes at frame cycle 0 wherever the subframe before it
-ended. A DMRS beat that arrives late for its place waits for the same place in
-the next frame, so gaps in the stream can cost up to one frame each. Beats
-that are discarded (no subframe open, after an error, or for a slot not
-taking) leave at two beats every three cycles while ``elem_valid`` is held
-high.
+``LANES`` = 1, run 001). Beats are issued on a fixed grid: DMRS beats in a
+free-running frame of 9 cycles (16 at L = 1) in which the beat of subcarrier c
+goes at frame cycle (4 / L) x (c mod 4), and data beats every 4 / L cycles from
+the end of the frame in which the subframe's last DMRS beat issues. The frame
+counts from the core reset, with cycle 0 in the cycle that the release edge
+begins, and it keeps running through the data symbols, so the first beat of a
+subframe goes at frame cycle 0 wherever the subframe before it ended. At L = 2
+a frame is not a whole number of data steps, so the data grid's phase can
+differ from one subframe to the next. A DMRS beat that arrives late for its
+place waits for the same place in the next frame, so gaps in the stream can
+cost up to one frame each. Beats that are discarded (no subframe open, after an
+error, or for a slot not taking) leave at two beats every three cycles while
+``elem_valid`` is held high.
 
 LLR beat
 --------
